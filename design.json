@@ -1,0 +1,93 @@
+{
+  "top": "ptw",
+  "files": [
+    "rtl/ptw_pkg.sv",
+    "rtl/ptw.sv",
+    "rtl/ptw_axi_rd.sv",
+    "rtl/ptw_clock_gate.sv",
+    "rtl/ptw_fill.sv",
+    "rtl/ptw_intake.sv",
+    "rtl/ptw_inv.sv",
+    "rtl/ptw_lookup.sv",
+    "rtl/ptw_miss.sv",
+    "rtl/ptw_regs.sv",
+    "rtl/ptw_reset_sync.sv",
+    "rtl/ptw_rsp.sv",
+    "rtl/ptw_sram_128x64.sv",
+    "rtl/ptw_sram_256x128.sv",
+    "rtl/ptw_sync.sv",
+    "rtl/ptw_walk.sv",
+    "rtl/ptw_walk_cache.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ptw_tb",
+    "files": [
+      "tb/ptw_tb_handshake.sv",
+      "tb/ptw_tb_memory.sv",
+      "tb/ptw_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=walks +seed=2",
+      "+test=stress +seed=3",
+      "+test=stress +seed=4",
+      "+test=inval +seed=5",
+      "+test=inval +seed=6",
+      "+test=directed +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_cfg +seed=9"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ptw_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ptw.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_mps",
+    "claimed": 800.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

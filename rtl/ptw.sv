@@ -2,7 +2,7 @@
 module ptw
   import ptw_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 16
+  parameter int NUM_CONTEXTS = 23
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -53,7 +53,7 @@ module ptw_axi_rd #(
   logic         out_free;
   logic         count_ok;
 
-  assign out_free = ~axi_arvalid | axi_arready;
+  assign out_free = ~out_valid | axi_arready;
   assign req_space = ~skid_valid & count_ok;
 
   always_ff @(posedge clk) begin
@@ -88,17 +88,22 @@ module ptw_axi_rd #(
     end
   end
 
+  // Only the port sees the asynchronous reset gate. Logic inside uses the ungated signal, so that
+  // the raw reset reaches nothing but the port; the synchronous reset clears that logic a cycle later.
   assign axi_arvalid = out_valid & rst_async_n;
   assign axi_araddr = {out_addr, 3'b000};
   assign axi_arid = out_id;
   assign axi_arsize = out_table ? 3'd5 : 3'd3;
 
   // READS OUTSTANDING BY ID
-  // The lane of each read is kept from its address, so that the beat can be cut down at once.
+  // A read is outstanding from its address handshake, so a beat on an ID whose address still waits is
+  // dropped. The lane of each read is kept from its address, so that the beat can be cut down at once.
   logic [N-1:0]      outstanding;
   logic [N-1:0][1:0] lane;
   logic [N-1:0]      issue_here;
+  logic [N-1:0]      sent_here;
   logic [N-1:0]      return_here;
+  logic              beat_known;
 
   logic         cap_valid;
   logic [4:0]   cap_id;
@@ -108,12 +113,13 @@ module ptw_axi_rd #(
 
   for (genvar c = 0; c < N; c++) begin : g_id
     assign issue_here[c] = req_valid & (req_id == 5'(c));
-    assign return_here[c] = cap_valid & (cap_id == 5'(c)) & outstanding[c];
+    assign sent_here[c] = out_valid & axi_arready & (out_id == 5'(c));
+    assign return_here[c] = cap_valid & (cap_id == 5'(c));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[c] <= 1'b0;
-      end else if (issue_here[c]) begin
+      end else if (sent_here[c]) begin
         outstanding[c] <= 1'b1;
       end else if (return_here[c]) begin
         outstanding[c] <= 1'b0;
@@ -148,11 +154,18 @@ module ptw_axi_rd #(
   // Only the PTE fields of each 64-bit lane are taken: V, R, W, X, S and the address [51:12].
   assign axi_rready = rst_async_n;
 
+  always_comb begin
+    beat_known = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      beat_known = beat_known | (outstanding[c] & ~return_here[c] & (axi_rid == 5'(c)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_valid <= 1'b0;
     end else begin
-      cap_valid <= axi_rvalid & rst_async_n;
+      cap_valid <= axi_rvalid & beat_known;
     end
   end
 

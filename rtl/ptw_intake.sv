@@ -43,7 +43,7 @@ module ptw_intake (
   logic [1:0]       count_d;
   logic [1:0][62:0] entry;
 
-  assign accept = iotlb_req_valid & iotlb_req_ready;
+  assign accept = iotlb_req_valid & ready;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic        entry_clk;
@@ -117,6 +117,8 @@ module ptw_intake (
     end
   end
 
+  // Only the port sees the asynchronous reset gate. Logic inside uses the ungated signal, so that
+  // the raw reset reaches nothing but the port; the synchronous reset clears that logic a cycle later.
   assign iotlb_req_ready = ready & rst_async_n;
 
 endmodule

@@ -66,8 +66,10 @@ module ptw_inv
   logic             head_load;
   logic [77:0]      next;
 
+  // Only the port sees the asynchronous reset gate. Logic inside uses the ungated signal, so that
+  // the raw reset reaches nothing but the port; the synchronous reset clears that logic a cycle later.
   assign inv_ready = space & rst_async_n;
-  assign push = inv_valid & inv_ready;
+  assign push = inv_valid & space;
   assign count_d = count + 3'(push) - 3'(head_load);
 
   for (genvar e = 0; e < 7; e++) begin : g_slot
@@ -236,7 +238,7 @@ module ptw_inv
         waiting <= 1'b0;
         cpl_valid <= 1'b1;
       end
-      if (inv_cpl_valid & inv_cpl_ready) begin
+      if (cpl_valid & inv_cpl_ready) begin
         cpl_valid <= 1'b0;
       end
     end

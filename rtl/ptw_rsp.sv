@@ -110,8 +110,10 @@ module ptw_rsp (
     end
   end
 
+  // Only the port sees the asynchronous reset gate. Logic inside uses the ungated signal, so that
+  // the raw reset reaches nothing but the port; the synchronous reset clears that logic a cycle later.
   assign iotlb_rsp_valid = out_valid & rst_async_n;
-  assign taken = iotlb_rsp_valid & iotlb_rsp_ready;
+  assign taken = out_valid & iotlb_rsp_ready;
   assign used = count;
   assign total = count + 4'(out_valid);
 

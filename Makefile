@@ -6,6 +6,7 @@ PYTHON ?= python3
 export FLOW_HOME FLOW_DIR
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN))
 STAMP = $(PYTHON) flow/stamp.py

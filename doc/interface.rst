@@ -11,12 +11,12 @@ Clocks and resets
 
 Two clocks are used, and they are asynchronous to each other.
 
-========== ====== =========================================================================
-Clock      Period Ports timed by it
-========== ====== =========================================================================
+========== ======= ========================================================================
+Clock      Period  Ports timed by it
+========== ======= ========================================================================
 core_clk   1.25 ns iotlb_*, axi_*, inv_*, scan ports of chains 0 to 6
-cfg_clk    10 ns  reg_*, scan port of chain 7
-========== ====== =========================================================================
+cfg_clk    10 ns   reg_*, scan port of chain 7
+========== ======= ========================================================================
 
 Each domain has its own asynchronous, active-low reset (``core_rst_n``, ``cfg_rst_n``). Either may be asserted
 alone. All ports transfer on the rising edge of their clock with valid/ready rules: a transfer happens at an edge
@@ -368,6 +368,39 @@ A register write while walks use the config      Only a commit reaches the core.
 A read answer for a killed walk                  Absorbed; its ID is free again after it arrives.
 Responses of hits and of walks                   Order free; the requester matches them by ID.
 ================================================ ===================================================================
+
+Software's part
+---------------
+
+The block removes what a descriptor names and nothing else, so software must name every change:
+
+- A change of a guest entry needs an IOVA range (or domain) descriptor that covers, for each translation it
+  changes, at least one page of that translation at its final size. The whole-size match then removes every
+  splinter of it.
+- A change of a host entry needs a guest-physical range descriptor that covers every 4 KB guest-physical page
+  whose host frame, size or permissions changed.
+- Moving a guest table page to another host page needs a guest-physical range over that page. Changing the
+  guest table page's own content also needs an IOVA range over what it maps, because a guest-physical range
+  clears no guest paging-structure entry and no splinter entry built through that page.
+- A new DT_BASE or domain table entry needs a domain descriptor.
+
+Detailed rules
+--------------
+
+These follow from the rules above and are stated so that a testbench can count on them.
+
+- FAULT_COUNT counts a fault when its response enters the output register.
+- With EN = 0 a parked miss is answered with cause 2 when it would start a walk. A walk that has already
+  started reads its domain table entry with the DT_BASE loaded at the time of that read.
+- A finished walk answers and hands over its fill at the same edge. It stays live for waiting misses and for
+  waits until its fill is written, found already cached, or dropped; a kill in that time drops only the fill.
+  No walk answers at an edge that accepts a descriptor.
+- A miss waits only on a walk that is not killed and holds no fault.
+- A killed walk counts as ended for a wait from the edge that kills it. Its retry answer waits for a free
+  response slot like any walk answer, and it absorbs its outstanding read before its context takes a new walk.
+- A walk-cache hit on a guest table page opens that page's guest-physical match window, as a host walk does.
+- ``inv_ready`` rises one cycle after the core's reset ends. ``iotlb_req_ready`` counts freed slots one cycle
+  late, so it may stay low for a cycle after a slot frees.
 
 Resets
 ------

@@ -55,18 +55,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=walks +seed=2",
       "+test=stress +seed=3",
-      "+test=stress +seed=4",
+      "+test=stress_b +seed=4",
       "+test=inval +seed=5",
       "+test=inval +seed=6",
       "+test=directed +seed=7",
+      "+test=directed +seed=10",
       "+test=reset_core +seed=8",
-      "+test=reset_cfg +seed=9"
+      "+test=reset_core +seed=11",
+      "+test=reset_cfg +seed=9",
+      "+test=sweep +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,7 +15,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-reports check-reports-bad ci-flow FORCE
+.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-reports check-reports-bad ci-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -131,3 +131,40 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-reports-bad
 	$(MAKE) check-floorplan-bad
+
+# REFERENCE CASES
+# The committed cases must be exactly what the reference model writes.
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
+	diff -r -q tests/cases build/cases --exclude=flow
+
+# DOCUMENTS
+docs-check:
+	@for f in doc/*.rst runs/*.rst tools/README.rst; do \
+	    $(PYTHON) -m docutils --halt=warning $$f /dev/null || { echo "document $$f has errors"; exit 1; }; \
+	done
+	@echo "documents build without warnings"
+
+# FUNCTION
+# Bench runs, then the mutants that they must catch, under the sign-off command.
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff-function
+
+# CI
+# The function checks and the flow run side by side; each writes its own log.
+CI_STEPS = ci-function ci-flow cases-check docs-check
+
+ci:
+	@mkdir -p build/ci
+	@pids=""; for step in $(CI_STEPS); do \
+	    $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	passed=0; failed=0; set -- $(CI_STEPS); \
+	for pid in $$pids; do \
+	    step=$$1; shift; \
+	    if wait $$pid; then passed=$$((passed + 1)); result=PASS; else failed=$$((failed + 1)); result=FAIL; fi; \
+	    echo "== $$step: $$result"; tail -n 25 build/ci/$$step.log; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,46 @@
+Mutants, first draw
+===================
+
+The sign-off mutant check ran on commit dfd78cd with the eleven bench runs of that day (seed of the
+draw: the command's default). It drew 30 mutants over all modules and 20 more in control logic; 15
+were set aside by rule (idle SRAM pins, unused reads, scan mode) and redrawn.
+
+============ ======== ============ ==========
+Draw         Caught   Bar          Result
+============ ======== ============ ==========
+all          23 of 30 at least 85% 77%, fails
+control      14 of 20 at least 70% 70%, passes
+============ ======== ============ ==========
+
+Survivors
+---------
+
+Each needs a better test; the design is not changed to remove one.
+
+- all 0: ``rtl/ptw_lookup.sv:253: '&(~(base ^ addr) | ~(keep & pkeep))' stuck at 0 in 'act_gpa & overlap(act_base, act_keep, entry_gpa, page_keep(2'd1))', in the logic of u_lookup.g_way[2].act_match``
+- all 4: ``rtl/ptw_fill.sv:162: the value after 'if (!rst_n) begin' inverted, in the logic of u_fill.done``
+- all 8: ``rtl/ptw_walk_cache.sv:118: bit 1 of a constant inverted in 'wr_way ? 2'b10 : 2'b01', in the logic of u_s2wc.write_ways (Yosys's $mux, pin B, bit 1 of 2)``
+- all 19: ``rtl/ptw_walk.sv:429: u_walk.g_ctx[16].has_result inverted in 'has_result | (state == S_S2)', in the logic of u_walk.g_ctx[16].gpa_exposed``
+- all 22: ``rtl/ptw_lookup.sv:210: 'clear_valid & (clear_set == 8'(g * 16 + s))' stuck at 0 in 'clear_valid & (clear_set == 8'(g * 16 + s)) & clear_mask[w]', in the logic of u_lookup.g_valid[11].bits``
+- all 24: ``rtl/ptw_lookup.sv:247: u_lookup.rd_dom[8] stuck at 0 in 'entry[E_DOM +: 16] == rd_dom', in the logic of u_lookup.hit_way (Yosys's $eq, pin B, bit 8 of 16)``
+- all 27: ``rtl/ptw_lookup.sv:210: 'clear_valid & (clear_set == 8'(g * 16 + s))' stuck at 0, in the logic of u_lookup.g_valid[5].bits``
+- control 90: ``rtl/ptw_walk.sv:459: u_walk.g_ctx[17].killed stuck at 0 in '~killed', in the logic of u_miss.ctx_live``
+- control 94: ``rtl/ptw_regs.sv:270: u_regs.core_snap_start stuck at 1 as the condition of 'if (core_snap_start) begin', in the logic of u_regs.core_snap_walk``
+- control 98: ``rtl/ptw_walk.sv:429: 'state == S_S2' stuck at 0, in the logic of u_walk.g_ctx[2].gpa_exposed``
+- control 100: ``rtl/ptw_miss.sv:115: u_lookup.cfg_en stuck at 1 in 'candidate_any & cfg_en', in the logic of u_miss.start``
+- control 101: ``rtl/ptw_inv.sv:185: u_inv.gpsc_count[4] stuck at 1 (Yosys's $dff, pin Q, bit 4 of 8)``
+- control 110: ``rtl/ptw_fill.sv:154: the value after 'if (check_valid) begin' inverted in 'if (drop) begin', in the logic of u_fill.finished``
+
+What they show
+--------------
+
+- Sweeps of a guest-physical range never left a splinter entry whose 2 MB guest frame was in
+  range and then looked it up after the wait (survivor 0), and no run placed stale entries in
+  every group of 16 sets (survivors 22 and 27), so a sweep that skips a group goes unseen.
+- Domains differing only in bit 8 never shared an IOVA (survivor 24).
+- A miss parked behind a walk that is then killed (survivor 90), EN cleared while misses are
+  parked (survivor 100), and the guest-physical window of a finished walk (survivors 19 and 98)
+  have no directed case that fails when the rule is broken.
+- Survivor 8 only duplicates a stage-2 walk-cache entry in both ways with equal data, and
+  survivor 101 changes a sweep counter bit that the sweep's length hides; both may change no
+  output that a run can see, but no proof was made.

@@ -1,8 +1,8 @@
-Mutants, first draw
-===================
+Mutants
+=======
 
-The sign-off mutant check ran on commit dfd78cd with the eleven bench runs of that day (seed of the
-draw: the command's default). It drew 30 mutants over all modules and 20 more in control logic; 15
+First run. The sign-off mutant check ran on commit dfd78cd with the eleven bench runs of that day
+(seed of the draw: the command's default). It drew 30 mutants over all modules and 20 more in control logic; 15
 were set aside by rule (idle SRAM pins, unused reads, scan mode) and redrawn.
 
 ============ ======== ============ ==========
@@ -44,3 +44,19 @@ What they show
 - Survivor 8 only duplicates a stage-2 walk-cache entry in both ways with equal data, and
   survivor 101 changes a sweep counter bit that the sweep's length hides; both may change no
   output that a run can see, but no proof was made.
+
+Second run
+----------
+
+The same draw on commit 266cc80, whose bench adds the run ``test=sweep,seed=12`` (stale entries in
+every set, swept and then looked up again), in the CI command on a clean clone.
+
+============ ======== ============ ==========
+Draw         Caught   Bar          Result
+============ ======== ============ ==========
+all          26 of 30 at least 85% 87%, passes
+control      15 of 20 at least 70% 75%, passes
+============ ======== ============ ==========
+
+Survivors 0, 22 and 27 are now caught. Survivors 4, 8, 19 and 24 (all) and 90, 94, 98, 100 and 110
+(control) remain and still need better tests; the list above says what each misses.

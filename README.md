@@ -21,7 +21,7 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 | Utilization | 52% | 51.4% at placement | runs/place-05.rst |
 | Outline | about 3:2, wider than tall | 264.87 x 177.12 um (1.50:1), not yet frozen | runs/place-05.rst |
 | Static IR drop | 3% per rail | not measured yet | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20) | sign-off mutants, commit dfd78cd |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20); nine survivors listed | runs/mutants-01.rst, commit 266cc80 |
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%).
@@ -69,5 +69,5 @@ Other targets: `make place` (flow through placement), `make model` (Murphi model
 Closed: specification and interface, review table, Murphi models, RTL at full size, testbench
 (all twelve runs pass), NUM_CONTEXTS chosen, flow through placement with setup met at placement.
 
-Open: mutants below the bar (survivors need better tests), the routed layout's full sign-off,
+Open: better tests for the nine surviving mutants, the routed layout's full sign-off,
 coverage, scan shift simulation, RTL freeze. The design is not signed off.

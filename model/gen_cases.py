@@ -32,6 +32,7 @@ REG_WALK_COUNT = 0x024
 REG_FAULT_COUNT = 0x028
 
 FLAG_MUST_RETRY = 1
+FLAG_NO_RETRY = 2
 
 LIMITS = {"mem": 1 << 16, "key": 1 << 14, "exp": 1 << 16, "req": 1 << 15, "cmd": 1 << 13}
 
@@ -561,11 +562,11 @@ def page_in_set(case, region, pages):
     raise AssertionError("region full")
 
 
-def random_iova(case, level=0):
+def random_iova(case, level=0, room=3):
     shift = SIZE_SHIFT[level]
     while True:
         iova = case.world.junk(48) & ~((1 << shift) - 1)
-        if level or case.set_use[(iova >> 12) & 0xFF] < 3:
+        if level or case.set_use[(iova >> 12) & 0xFF] < room:
             return iova
 
 
@@ -580,6 +581,7 @@ def drain(case, delay=64, counters=False):
 
 def build_workload():
     case = Case("workload", 101, 400)
+    case.set_limit = 8
     world = case.world
     dt_base = new_dt_base(world)
     numbers = domain_numbers(world, 3)
@@ -609,10 +611,33 @@ def build_workload():
     for index in range(1, 512, 2):
         fresh.append(case.key(third, region.page(index), 1))
 
+    # pages whose domain or IOVA tag differs in one bit; the one with the bit clear is filled first
+    clear_bit, set_bit = [], []
+    used_numbers = set(numbers)
+    for bit in range(16):
+        while True:
+            number = world.junk(16) & ~(1 << bit)
+            if number not in used_numbers and number | (1 << bit) not in used_numbers:
+                break
+        used_numbers.update((number, number | (1 << bit)))
+        iova = random_iova(case, room=6)
+        for target, number_of in ((clear_bit, number), (set_bit, number | (1 << bit))):
+            domain = Domain(world, number_of, dt_base)
+            target.append(case.key(domain, domain.map_region(iova, 0, 0).page(0), 1))
+    for bit in range(20, 48):
+        iova = random_iova(case, room=6) & ~(1 << bit)
+        for target, address in ((clear_bit, iova), (set_bit, iova | (1 << bit))):
+            target.append(case.key(first, first.map_region(address, 0, 0).page(0), 1))
+
     case.start(dt_base)
     case.command("KNOBS", 0, knobs(latency=(20, 60)))
     case.push(warm)
     drain(case)
+    case.push(clear_bit)
+    drain(case)
+    case.push(set_bit)
+    drain(case)
+    warm = warm + clear_bit + set_bit
 
     window = 1000
     measured = [case.rng.choice(warm) for _ in range(window + 200)]
@@ -1215,7 +1240,8 @@ def build_directed():
     filler_keys = [[case.key(domain, region.page(next(pages)), 1) for _ in range(2 * contexts)]
                    for domain, region, pages in zip(fillers, filler_regions, filler_pages)]
     victim_keys = [case.key(victim, victim_region.page(next(victim_pages)), 1) for _ in range(contexts)]
-    for region in victim_tables:
+    bystanders = [victim.map_region(random_iova(case), 0, 0) for _ in range(4)]
+    for region in victim_tables + bystanders:
         region.page(0)
 
     # a wait holds for a walk in flight
@@ -1366,7 +1392,8 @@ def build_directed():
             filler_key = filler.pop()
             if number < 16:
                 case.command("HOLD", 0, case.walk_record(filler_key, version).reads[-1].address)
-            case.push([filler_key])
+            # walks of other domains never match, so they must not be killed
+            case.push([filler_key], FLAG_NO_RETRY)
         case.command("WAITHELD", min(count, 16))
         case.command("DELAY", 100)
         if hold_read is not None:
@@ -1409,6 +1436,25 @@ def build_directed():
                 if read.purpose[0] == "host" and read.purpose[1] == table >> 12][-1]
         state = walk_state_at(record, victim.number, region.iova, held)
         kill_in_context(count, key, record.reads[held].address, INV_GPA, table, state)
+
+    # a walk in its final host walk matches the 4 KB page of its final GPA, not its 2 MB frame
+    for region in bystanders:
+        key = case.key(victim, region.page(0), 1)
+        record = case.walk_record(key, len(case.versions) - 1)
+        neighbour = record.final_gpa ^ 0x1000
+        value = encode_descriptor(INV_GPA, victim.number, 0, neighbour)
+        assert not walk_matches(decode_descriptor(value),
+                                walk_state_at(record, victim.number, region.iova, len(record.reads) - 1))
+        case.command("HOLD", 0, record.reads[-1].address)
+        first = case.request(key, FLAG_NO_RETRY)
+        case.command("REQS", 0, first | (first + 1) << 32)
+        case.command("WAITHELD", 1)
+        case.command("INV", 0, value)
+        case.wait()
+        case.command("DELAY", 600)
+        case.command("RELEASE")
+        case.command("CPL")
+        drain(case, 16)
 
     # a wait does not complete while a walk that was in flight at its acceptance still runs
     key = case.key(holder, holder_region.page(0), 1)

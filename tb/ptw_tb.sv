@@ -425,6 +425,8 @@ module ptw_tb;
     if (iotlb_rsp_fault && iotlb_rsp_cause == 4'd1) begin
       if (!busy_retry_first[id] && inv_sent_nonwait <= busy_done[id])
         fail($sformatf("request %0d ID %0d answered retry with no invalidation pending", index, id));
+      if (req_lines[index][29])
+        fail($sformatf("request %0d ID %0d answered retry, but its walk matches no descriptor", index, id));
       retried[index] = 1'b1;
       retries[index]++;
       if (retries[index] > 16)

@@ -11,16 +11,20 @@ include model/murphi/model.mk
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN))
 STAMP = $(PYTHON) flow/stamp.py
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/ptw.sdc tools/tools.mk
-LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.sdc tools/tools.mk
+LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.sdc tools/tools.mk $(LAYOUT_HOOKS)
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-reports check-reports-bad ci-flow FORCE
+.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+finish: $(FLOW_DIR)/7_final.odb
+gds: $(FLOW_DIR)/7_final.gds
 
 # STAGES
 # Each stage has a stamp: the digest of its inputs' content, rewritten only when it changes.
@@ -61,9 +65,66 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,place,4_place)
 	@cat $(FLOW_DIR)/4_place_summary.txt
 
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(LAYOUT_INPUTS)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_stage,cts,5_cts)
+	@grep "^CLOCK\|^SCAN" $(FLOW_DIR)/5_cts.log
+	@cat $(FLOW_DIR)/5_cts_summary.txt
+
+# Routing stops after global routing when the routes overflow or miss timing by more than
+# the settings allow; 6_1_grt.odb and its reports stay for a look.
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(LAYOUT_INPUTS)
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.stamp
+	$(call run_stage,route,6_route)
+	@grep "^GLOBAL ROUTE" $(FLOW_DIR)/6_route.log
+	@grep "Number of violations\|violations are left" $(FLOW_DIR)/6_route.log | tail -1
+	@cat $(FLOW_DIR)/6_route_summary.txt
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ $< flow/finish.tcl $(LAYOUT_INPUTS)
+
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/finish.stamp
+	$(call run_stage,finish,7_final)
+	@cat $(FLOW_DIR)/7_final_summary.txt
+
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/5_cts.def: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/6_route.def: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.v: $(FLOW_DIR)/7_final.odb
+
+# GDS
+# The final DEF with the cells' own layouts, streamed by the layout viewer's library.
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/7_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/7_final.def flow/merge_gds.py flow/settings.tcl
+
+$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/gds.stamp
+	@echo "== gds"
+	@$(PYTHON) flow/merge_gds.py $(FLOW_DIR)/7_final.def $@ > $(FLOW_DIR)/7_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/7_final_gds.log
+
+# PICTURES
+# Drawn by OpenROAD's viewer without a display at three times the width, because it leaves
+# out cells that come out under a few pixels, then scaled down and cut to 32 colours.
+PICTURE_WIDTH = 1000
+define draw_picture
+	@PICTURE_DEF=$(1) PICTURE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) PICTURE_FILE=$(FLOW_DIR)/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(notdir $(2)).log; exit 1; }
+	@convert $(FLOW_DIR)/$(notdir $(2)) -resize $(PICTURE_WIDTH)x -colors 32 PNG8:$(2)
+endef
+
+runs/ptw_placed.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
+	$(call draw_picture,$<,$@)
+
+runs/ptw_routed.png: $(FLOW_DIR)/7_final.def flow/picture.tcl
+	$(call draw_picture,$<,$@)
+
+pictures: runs/ptw_placed.png runs/ptw_routed.png
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL, guided by the stages of its own synthesis run.
@@ -95,6 +156,20 @@ $(FLOW_DIR)/equivalence_place/proved: $(FLOW_DIR)/equivalence_place.stamp
 
 equivalence-place: $(FLOW_DIR)/equivalence_place/proved
 
+# The final netlist, with its clock trees, hold buffers and scan chains, against the RTL.
+$(FLOW_DIR)/equivalence_final.stamp: $(FLOW_DIR)/7_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/7_final.v $(FLOW_DIR)/stages $(RTL_FILES) $(EQUIVALENCE_INPUTS)
+
+$(FLOW_DIR)/equivalence_final/proved: $(FLOW_DIR)/equivalence_final.stamp
+	@echo "== equivalence of the final netlist"
+	@rm -f $@
+	@$(EQUIVALENCE) --without scan_out $(FLOW_DIR)/7_final.v $(FLOW_DIR)/stages $(FLOW_DIR)/equivalence_final $(RTL_FILES) \
+	    > $(FLOW_DIR)/equivalence_final.log 2>&1 || { tail -20 $(FLOW_DIR)/equivalence_final.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/equivalence_final.log
+	@touch $@
+
+equivalence-final: $(FLOW_DIR)/equivalence_final/proved
+
 # The equivalence run must fail on a netlist in which two input bits trade places.
 equivalence-bad: $(FLOW_DIR)/1_synth.v
 	$(PYTHON) tests/mutate_netlist.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth_mutated.v
@@ -108,8 +183,14 @@ early: $(FLOW_DIR)/4_place.def
 check-reports: $(FLOW_DIR)/4_place.odb
 	$(PYTHON) flow/check_reports.py tools/report_rules.tsv $(FLOW_DIR)
 
+check-reports-final: $(FLOW_DIR)/7_final.gds
+	$(PYTHON) flow/check_reports.py tools/report_rules_final.tsv $(FLOW_DIR)
+
 check-floorplan: $(FLOW_DIR)/4_place.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/4_place.def
+
+check-floorplan-final: $(FLOW_DIR)/7_final.def
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/7_final.def
 
 # The report check must fail on a folder with a missing log and an illegal macro.
 check-reports-bad:
@@ -147,9 +228,9 @@ docs-check:
 	@echo "documents build without warnings"
 
 # FUNCTION
-# Bench runs, then the mutants that they must catch, under the sign-off command.
+# Bench runs, their coverage, then the mutants that they must catch, under the sign-off command.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-function
 
 # CI
 # The function checks and the flow run side by side; each writes its own log.
@@ -168,3 +249,23 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks. Every step runs,
+# and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/ptw
+SIGNOFF_FLAGS ?=
+SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final
+
+signoff: gds pictures
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Timing, limits and clocks alone, for a look between layouts.
+signoff-quick: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-quick

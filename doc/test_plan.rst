@@ -25,8 +25,9 @@ The bench has three parts besides the block:
 Each test has five files: the memory image, the request keys (domain, IOVA, access, device), the
 expected results of each key in each version of the page tables, the request list with IDs, and the
 command stream. Commands push requests, patch memory, send descriptors, wait for completions, set
-back-pressure, hold chosen reads in the memory, reset either domain at a given offset from a clock
-edge, access registers and check counters.
+back-pressure, hold chosen reads in the memory and release all but one of them, wait a bounded time
+for chosen requests to be answered, reset either domain at a given offset from a clock edge, access
+registers and check counters.
 
 Every page-table change opens a new version. A response is accepted when it equals the key's
 result in some version from the oldest still allowed to the newest written. A completed wait raises
@@ -35,7 +36,8 @@ requests accepted after the load. This checks that no response after a wait carr
 that an older invalidation removed, whatever the interleaving. A retry (cause 1) is accepted only
 while a domain, IOVA or guest-physical descriptor sent after the request's acceptance, or not yet
 covered by a completed wait, may have killed its walk. The bench then sends the request again with
-the same ID. Directed cases mark requests whose first answer must be a retry.
+the same ID. Directed cases mark requests whose first answer must be a retry, and requests whose
+walk matches no descriptor and so must never be answered with one.
 
 The generator replays every test through the sequential model and stops if a result falls outside
 the allowed set, so an invalidation that does not cover a page-table change is found before a run.
@@ -79,14 +81,16 @@ Runs
 ----
 
 All runs add ``+period_ns`` of the core clock. ``cfg_clk`` runs at 10 ns with a phase that depends on
-the seed. Together the twelve runs take about 5 s of Verilator time at 1.25 ns.
+the seed. Together the twelve runs take 5 to 9 s of Verilator time at 1.25 ns, depending on the
+load of the machine.
 
 ============================= =========================================================================
 Run                           What it covers
 ============================= =========================================================================
-``+test=workload +seed=1``    768 pages warmed over three domains (2M/4K, 4K/1G, 1G/2M), a
-                              1,200-request hit window for the figures, then 3,000 requests with 15%
-                              misses at full rate for the power activity; counters
+``+test=workload +seed=1``    768 pages warmed over three domains (2M/4K, 4K/1G, 1G/2M) and 88 pages
+                              whose domain or IOVA tag differs from another cached page in one bit,
+                              a 1,200-request hit window over all of them for the figures, then 3,000
+                              requests with 15% misses at full rate for the power activity; counters
 ``+test=walks +seed=2``       R14 first (one domain read and 24 PTE reads with empty walk caches);
                               every guest and host page-size pair with guest tables behind 4 KB, 2 MB
                               and 1 GB host pages; guest faults at levels 3 to 0; host faults at each
@@ -118,8 +122,19 @@ Run                           What it covers
                               matching walk killed while 0 to 22 other walks are held, so that it
                               runs in each context (past 16 it waits for the read limit), by domain,
                               IOVA and guest-physical descriptors, with two misses waiting on its
-                              page; the same for the host walk of a guest table page in the first 16
-                              contexts; a wait held by a walk in flight
+                              page, while the held walks of other domains must not be killed; the
+                              same for the host walk of a guest table page in the first 16 contexts;
+                              walks in their final host walk that a guest-physical descriptor on
+                              another 4 KB page of the same 2 MB frame must not kill; a wait held by
+                              a walk in flight; a finished translation in context 16, held by a
+                              full response queue, that a guest-physical descriptor on an unused
+                              page of its 2 MB guest frame must kill; a walk killed in context 17
+                              while its read is held, where a new miss on its page must be answered
+                              within 2,000 cycles, before that read returns; EN = 0 committed 0 to
+                              48 cycles before 16 held walks are released, with eight misses waiting
+                              for their contexts; a second miss on a page sent 0 to 29 cycles after
+                              the first walk's last read is released, then a wait that must complete
+                              within 3,000 cycles
 ``+test=directed +seed=10``   The same with other timing
 ``+test=reset_core +seed=8``  R4 and C3: four core resets with ten or more reads outstanding, asserted
                               at 0.96, 0.50, 0.04 and 0.75 of a period after an edge, one during an
@@ -206,7 +221,16 @@ Not covered
 - The bench runs only with the default number of walk contexts. The generator reads that default
   from the parameter list of ``rtl/ptw.sv`` for the kill cases, so ``tests/cases`` must be
   generated again when it changes.
-- With EN = 0 loaded while misses are parked, either answer is accepted for them, so a parked miss
-  that starts a walk after the load goes unseen.
+- With EN = 0 loaded while misses are parked, either answer is accepted for them, because the load
+  edge cannot be seen at the ports. A parked miss that starts a walk after the load is still caught,
+  because it is also answered as disabled and its second answer finds no request outstanding.
+- A finished walk that stops counting as live a cycle or two before its fill is written only lets a
+  miss start a second walk of the page, which the lookup and fill collision rule also allows when the
+  lookup reads the set just before the write. The bench cannot tell the two apart.
+- The guest-physical window of a walk opens when its host walk starts, which is the walk-cache lookup.
+  That lookup takes about two cycles, and no descriptor acceptance can be aimed at it from the ports.
+- A counter snapshot that is younger than the others is not seen, because the interface gives no
+  lower bound on the age of a snapshot.
 - Walk-cache hits are never required, so a cache that fills the wrong way or none at all is seen only
-  in read counts, which the bench checks for the first walk alone.
+  in read counts, which the bench checks for the first walk alone. A stage-2 walk cache that never
+  writes its second way keeps one entry a set and gives the same results with more reads.

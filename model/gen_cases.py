@@ -20,6 +20,7 @@ OP = {
     "WAITHELD": 0x0C, "RELEASE": 0x0D, "POISON": 0x0F, "REGW": 0x12, "REGR": 0x13,
     "CORE_RESET": 0x14, "CFG_RESET": 0x15, "COUNTERS": 0x17, "MEASURE": 0x18, "READCOUNT": 0x19,
     "NOACCEPT": 0x1A, "DTBASES": 0x1B, "WAITOUT": 0x1C, "NOCPL": 0x1D, "HEADER": 0x1E,
+    "ANSWERED": 0x1F,
 }
 
 REG_CTRL = 0x000
@@ -342,8 +343,10 @@ class Case:
         self.command("DTBASES", 0, dt_base)
         self.configure(dt_base, enabled)
 
-    def configure(self, dt_base, enabled, set_minimum=True, low_junk=True):
+    def configure(self, dt_base, enabled, set_minimum=True, low_junk=True, wait_load=True):
         a = (1 if enabled else 0) | (4 if set_minimum else 0) | (len(self.versions) - 1) << 8
+        if not wait_load:
+            a |= 2
         if low_junk:
             a |= 1 << 16
         self.reg_writes += 4
@@ -1248,6 +1251,41 @@ def build_directed():
     holder = Domain(world, next(numbers), dt_base)
     holder_region = holder.map_region(random_iova(case), 0, 0)
 
+    # walks placed in chosen contexts behind 15 held walks and cold walks that share the last read slot
+    placer = Domain(world, next(numbers), dt_base)
+    placer_region = placer.map_region(random_iova(case, 1), 1, 0)
+    placer_pages = iter(range(30))
+    cold_walkers = []
+    for _ in range(3):
+        domain = Domain(world, next(numbers), dt_base)
+        cold_walkers.append((domain, domain.map_region(random_iova(case), 0, 0)))
+    finished = Domain(world, next(numbers), dt_base)
+    finished_region = finished.map_region(random_iova(case, 1), 1, 0)
+    late_victim = Domain(world, next(numbers), dt_base)
+    late_region = late_victim.map_region(random_iova(case, 1), 1, 0)
+
+    # misses parked while EN = 0 is loaded and contexts free up
+    parked = Domain(world, next(numbers), dt_base)
+    parked_region = parked.map_region(random_iova(case, 1), 1, 0)
+    parked_pages = world.rng.sample(range(512), 5 * (contexts + 8))
+
+    # a second walk of a page started around the first one's fill
+    racer = Domain(world, next(numbers), dt_base)
+    racer_region = racer.map_region(random_iova(case, 1), 1, 0)
+    racer_pages = world.rng.sample(range(512), 32)
+
+    for index in range(30):
+        placer_region.page(index)
+    for _, region in cold_walkers:
+        region.page(0)
+    for index in range(12):
+        finished_region.page(index)
+    late_region.page(0)
+    for index in parked_pages:
+        parked_region.page(index)
+    for index in racer_pages:
+        racer_region.page(index)
+
     for domain, region, sibling, later in movers:
         for mapped in (region, sibling, later):
             mapped.page(0)
@@ -1465,6 +1503,94 @@ def build_directed():
     case.command("NOCPL", 800)
     case.command("RELEASE")
     case.command("CPL")
+    drain(case)
+
+    def place(target, context, flags):
+        """Starts the target walk in the given context, from 15 up, and holds its last read alone."""
+        version = len(case.versions) - 1
+        held = [case.key(placer, placer_region.page(next(placer_pages)), 1) for _ in range(15)]
+        for key in held:
+            case.command("HOLD", 0, case.walk_record(key, version).reads[-1].address)
+        first, _ = case.push(held, FLAG_NO_RETRY)
+        case.command("WAITHELD", 15)
+        target_read = case.walk_record(target, version).reads[-1].address
+        case.command("HOLD", 0, target_read)
+        start = len(case.requests)
+        for _ in range(context - 15):
+            domain, region = cold_walkers.pop()
+            case.request(case.key(domain, region.page(0), 1), FLAG_NO_RETRY)
+        case.request(target, flags)
+        case.command("REQS", 0, start | len(case.requests) << 32)
+        case.command("WAITHELD", 16)
+        case.command("RELEASE", 1, target_read)
+        case.command("ANSWERED", 5000, first | (len(case.requests) - 1) << 32)
+        return target_read
+
+    # a finished translation waiting for a response slot matches a descriptor on its 2 MB guest frame
+    finished_keys = [case.key(finished, finished_region.page(index), 1) for index in range(12)]
+    case.push(finished_keys[1:])
+    drain(case)
+    place(finished_keys[0], 16, FLAG_MUST_RETRY)
+    case.command("KNOBS", 0, knobs(latency=(2, 6), hold_rsp=True))
+    case.push(finished_keys[1:])
+    case.command("DELAY", 60)
+    case.command("RELEASE")
+    case.command("DELAY", 40)
+    case.invalidate(INV_GPA, finished, 0, finished_region.gpa + (511 << 12))
+    case.wait()
+    case.command("DELAY", 60)
+    case.command("KNOBS", 0, QUIET)
+    case.command("CPL")
+    drain(case)
+
+    # a miss on the page of a killed walk starts its own walk while the killed one absorbs its read
+    late_iova = late_region.page(0)
+    place(case.key(late_victim, late_iova, 1), 17, FLAG_MUST_RETRY)
+    case.push([case.key(late_victim, late_iova, 3), case.key(late_victim, late_iova, 0)])
+    case.command("DELAY", 50)
+    case.invalidate(INV_IOVA, late_victim, 0, late_iova)
+    case.wait()
+    case.command("DELAY", 20)
+    first, last = case.push([case.key(late_victim, late_iova, 7)])
+    case.command("ANSWERED", 2000, first | last << 32)
+    case.command("RELEASE")
+    case.command("CPL")
+    drain(case)
+
+    # EN = 0 loaded while misses wait for contexts that are about to free
+    for number, delay in enumerate((0, 12, 24, 36, 48)):
+        chosen = parked_pages[number * (contexts + 8):(number + 1) * (contexts + 8)]
+        keys = [case.key(parked, parked_region.page(index), 1) for index in chosen]
+        version = len(case.versions) - 1
+        for key in keys[:16]:
+            case.command("HOLD", 0, case.walk_record(key, version).reads[-1].address)
+        case.push(keys[:contexts])
+        case.command("WAITHELD", 16)
+        case.command("DELAY", 60)
+        case.push(keys[contexts:])
+        case.command("DELAY", 40)
+        case.new_version(Config(dt_base, False))
+        case.configure(dt_base, False, wait_load=False)
+        case.command("DELAY", delay)
+        case.command("RELEASE")
+        drain(case)
+        case.new_version(Config(dt_base, True))
+        case.configure(dt_base, True)
+
+    # a second miss on a page sent around the first walk's fill; a fill that finds its page cached must
+    # still end its walk, or the wait below never completes
+    for delay, index in enumerate(racer_pages[:30]):
+        iova = racer_region.page(index)
+        first_key = case.key(racer, iova, 1)
+        case.command("HOLD", 0, case.walk_record(first_key, len(case.versions) - 1).reads[-1].address)
+        case.push([first_key])
+        case.command("WAITHELD", 1)
+        case.command("RELEASE")
+        case.command("DELAY", delay)
+        case.push([case.key(racer, iova, 3)])
+        drain(case, 16)
+    case.wait()
+    case.command("CPL", 3000)
     drain(case)
     case.command("COUNTERS")
     case.finish()

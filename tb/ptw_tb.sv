@@ -33,6 +33,7 @@ module ptw_tb;
   localparam logic [7:0] OP_WAITOUT    = 8'h1C;
   localparam logic [7:0] OP_NOCPL      = 8'h1D;
   localparam logic [7:0] OP_HEADER     = 8'h1E;
+  localparam logic [7:0] OP_ANSWERED   = 8'h1F;
 
   // REGISTERS
   localparam logic [11:0] REG_CTRL        = 12'h000;
@@ -232,6 +233,7 @@ module ptw_tb;
   bit           busy_retry_first [256];
   int           busy_count;
   bit           accepted [REQ_LINES];
+  bit           answered [REQ_LINES];
   bit           retried [REQ_LINES];
   int           retries [REQ_LINES];
   int unsigned  rsp_low_left;
@@ -440,6 +442,7 @@ module ptw_tb;
       retried[index] = 1'b1;
     end
 
+    answered[index] = 1'b1;
     low = minimum_taken > busy_minimum[id] ? minimum_taken : busy_minimum[id];
     matched = 1'b0;
     for (int version = low; version <= patched; version++)
@@ -904,6 +907,18 @@ module ptw_tb;
             end
           end
         end
+        OP_ANSWERED: begin
+          waited = 0;
+          for (int index = int'(b[31:0]); index < int'(b[63:32]); index++)
+            while (!answered[index]) begin
+              @(posedge core_clk);
+              waited++;
+              if (waited > int'(a)) begin
+                fail($sformatf("request %0d not answered within %0d cycles", index, a));
+                finish_run();
+              end
+            end
+        end
         OP_MEM:
           u_memory.patch(b[115:64], b[63:0], b[121:120]);
         OP_VERSION:
@@ -946,7 +961,10 @@ module ptw_tb;
           end
         end
         OP_RELEASE:
-          u_memory.release_all();
+          if (a == 0)
+            u_memory.release_all();
+          else
+            u_memory.release_except(b[51:0]);
         OP_POISON:
           u_memory.set_poison(int'(a), b[39:0]);
         OP_REGW:
@@ -1107,6 +1125,7 @@ module ptw_tb;
     end
     for (int i = 0; i < REQ_LINES; i++) begin
       accepted[i] = 1'b0;
+      answered[i] = 1'b0;
       retried[i] = 1'b0;
       retries[i] = 0;
       req_lines[i] = '0;

@@ -120,6 +120,16 @@ module ptw_tb_memory (
     held_count = 0;
   endfunction
 
+  function automatic void release_except(input logic [51:0] addr);
+    foreach (pending[i]) begin
+      if (pending[i].held && pending[i].addr != addr) begin
+        pending[i].held = 1'b0;
+        pending[i].due = cycle + 2;
+        held_count--;
+      end
+    end
+  endfunction
+
   function automatic void set_poison(input int op, input logic [39:0] frame);
     case (op)
       0: poison.push_back(frame);

@@ -60,3 +60,33 @@ control      15 of 20 at least 70% 75%, passes
 
 Survivors 0, 22 and 27 are now caught. Survivors 4, 8, 19 and 24 (all) and 90, 94, 98, 100 and 110
 (control) remain and still need better tests; the list above says what each misses.
+
+Third run
+---------
+
+The bench of commit 0c967e7 adds four directed cases (a finished translation killed through its
+2 MB guest frame while the response queue is full, misses waiting on a killed walk, EN = 0 with
+misses parked, a second miss racing a fill). Each was checked against a copy of the RTL with the
+mutant patched in. The same draw in a work tree of that bench:
+
+============ ======== ============ ==========
+Draw         Caught   Bar          Result
+============ ======== ============ ==========
+all          28 of 30 at least 85% 93%, passes
+control      17 of 20 at least 70% 85%, passes
+============ ======== ============ ==========
+
+Still surviving, with the reason found by tracing each one:
+
+- ``u_fill.done`` reset value inverted: ``done`` only ends a context in its fill state, and every
+  context leaves reset idle, so no output changes.
+- Stage-2 walk-cache way select: way 1 is never written, so the cache holds one entry a set and
+  walks make more reads. The interface requires no walk-cache hit, so no rule is broken.
+- ``core_snap_start`` stuck at 1: the walk counter's snapshot reloads every cycle and reads younger
+  than the others. The interface gives no bound on a snapshot's age.
+- ``state == S_S2`` stuck at 0 in a context's guest-physical window: this breaks the rule that the
+  window opens when the host walk starts, but that state lasts about two cycles and the acceptance
+  edge of a descriptor cannot be aimed at it from the ports. It stays a weakness of the bench.
+- ``u_fill.finished`` with the drop branch inverted: a walk stops counting as live two cycles before
+  its fill is written, so a miss in that gap may start a second walk; the interface allows that
+  second walk, so the ports cannot tell.

@@ -21,7 +21,7 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 | Utilization | 52% | 51.4% at placement | runs/place-05.rst |
 | Outline | about 3:2, wider than tall | 264.87 x 177.12 um (1.50:1), not yet frozen | runs/place-05.rst |
 | Static IR drop | 3% per rail | not measured yet | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20); nine survivors listed | runs/mutants-01.rst, commit 266cc80 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20); survivors listed | runs/mutants-01.rst, commit 0c967e7 |
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%).

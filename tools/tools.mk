@@ -3,11 +3,19 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # PLACE AND ROUTE
-# laypnr runs the OpenROAD scripts of flow/, one stage a session.
+# laypnr runs the OpenROAD scripts of flow/, one stage a session. Options of its own that a
+# stage wants come from the hooks folder.
 LAYOUT = laypnr -exit
+LAYOUT_HOOKS = tools/hooks
+export LAYOUT_HOOKS
 
 # SIMULATION
 SIMULATE = poppy sim
+
+# The netlist runs are zero-delay, without the cell models' timing paths and checks.
+SIMULATE_SCAN = poppy sim -nospecify --threads 4 --top ptw_scan_tb
+SIMULATE_XCHECK = poppy sim --threads 4 --timescale 1ns/1ps --top ptw_xcheck_tb
+SIMULATE_XCHECK_NETLIST = poppy sim -nospecify --threads 4 --timescale 1ns/1ps --top ptw_xcheck_tb
 
 # EQUIVALENCE
 # tools/eqcheck.sh NETLIST STAGES WORK_DIR RTL_FILES..: reference, job and proof; exit 0 only on a proof.

@@ -15,7 +15,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick FORCE
+.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -31,7 +31,9 @@ gds: $(FLOW_DIR)/7_final.gds
 # A stage runs again when its stamp is newer than its checkpoint.
 define run_stage
 	@echo "== $(1)"
-	@$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -212,6 +214,76 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-reports-bad
 	$(MAKE) check-floorplan-bad
+	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/4_place.v
+	$(MAKE) scan-check-bad SCAN_NETLIST=$(FLOW_DIR)/4_place.v
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
+	$(MAKE) xcheck-netlist SCAN_NETLIST=$(FLOW_DIR)/4_place.v
+	$(MAKE) xcheck-netlist-bad SCAN_NETLIST=$(FLOW_DIR)/4_place.v
+	$(MAKE) vt-check-bad
+	$(MAKE) outline-check-bad
+
+# SCAN, RESET, VT AND OUTLINE
+# These read the flow's final netlist and DEF as they stand and fail when they are missing;
+# make signoff builds them first. The cell models are written in the build folder from the kit's.
+CELL_MODELS = build/cells
+SCAN_NETLIST ?= $(FLOW_DIR)/7_final.v
+SCAN_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
+SCAN_CHECK = $(PYTHON) flow/scan_check.py --simulate "$(SIMULATE_SCAN)" --bench tests/scan/ptw_scan_tb.sv
+XCHECK_MODELS = tb/models/asap7_icg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tests/xcheck/ptw_xcheck_tb.sv
+XCHECK = $(PYTHON) flow/xcheck.py --simulate "$(SIMULATE_XCHECK)"
+
+$(CELL_MODELS)/cells.f: flow/cell_models.py
+	@$(PYTHON) flow/cell_models.py $(CELL_MODELS)
+
+# A pattern through every chain, out after exactly the chain's traced length.
+scan-check: $(CELL_MODELS)/cells.f
+	$(SCAN_CHECK) $(SCAN_NETLIST) --out build/scan/check $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
+
+# The scan check must fail on a copy with chain 3 cut halfway.
+scan-check-bad: $(CELL_MODELS)/cells.f
+	@mkdir -p build/scan
+	$(PYTHON) tests/cut_scan_chain.py $(SCAN_NETLIST) build/scan/cut.v
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/scan_bad.expect -- \
+	    $(SCAN_CHECK) build/scan/cut.v --out build/scan/cut $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
+
+# No ready, valid or acknowledge output unknown in or after reset, in a four-state run of the RTL.
+xcheck:
+	$(XCHECK) --out build/xcheck/rtl $(RTL_FILES) $(XCHECK_MODELS)
+
+# The same bench on the final netlist, where an unknown is not hidden by an if on it.
+xcheck-netlist: $(CELL_MODELS)/cells.f
+	$(PYTHON) flow/xcheck.py --simulate "$(SIMULATE_XCHECK_NETLIST)" --out build/xcheck/netlist \
+	    $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS) tests/xcheck/ptw_xcheck_tb.sv $(SCAN_NETLIST)
+
+# The reset check must fail on a copy of the RTL whose response valid has no reset.
+xcheck-bad:
+	@rm -rf build/xcheck/bad && mkdir -p build/xcheck/bad && cp -r rtl build/xcheck/bad/
+	patch -s -p1 -d build/xcheck/bad < tests/cases/flow/xcheck_bad.patch
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/xcheck_bad.expect -- \
+	    $(XCHECK) --out build/xcheck/bad $(addprefix build/xcheck/bad/,$(RTL_FILES)) $(XCHECK_MODELS)
+
+# And on a copy of the netlist whose response valid register only holds its value.
+xcheck-netlist-bad: $(CELL_MODELS)/cells.f
+	@mkdir -p build/xcheck
+	$(PYTHON) tests/hold_register.py $(SCAN_NETLIST) build/xcheck/held.v --register u_rsp.out_valid
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/xcheck_bad.expect -- \
+	    $(PYTHON) flow/xcheck.py --simulate "$(SIMULATE_XCHECK_NETLIST)" --out build/xcheck/held \
+	    $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS) tests/xcheck/ptw_xcheck_tb.sv build/xcheck/held.v
+
+vt-check:
+	$(PYTHON) flow/check_vt.py $(FLOW_DIR)/7_final.v --limit 35
+
+vt-check-bad:
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/vt_bad.expect -- \
+	    $(PYTHON) flow/check_vt.py tests/cases/flow/vt_bad.v --limit 35
+
+outline-check:
+	$(PYTHON) flow/check_outline.py $(FLOW_DIR)/7_final.def
+
+outline-check-bad:
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/outline_bad.expect -- \
+	    $(PYTHON) flow/check_outline.py tests/cases/flow/outline_bad.def
 
 # REFERENCE CASES
 # The committed cases must be exactly what the reference model writes.
@@ -254,12 +326,13 @@ ci:
 # The whole sign-off on the final layout, then the project's own checks. Every step runs,
 # and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/ptw
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final
+SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final scan-check xcheck xcheck-netlist vt-check outline-check
 
 signoff: gds pictures
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -268,4 +341,4 @@ signoff: gds pictures
 
 # Timing, limits and clocks alone, for a look between layouts.
 signoff-quick: gds
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-quick
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j 4 --out build/signoff-quick

@@ -259,6 +259,8 @@ def check_utilization(design, masters, settings, core):
     tolerance = setting(settings, "utilization_tolerance", float)
     used = 0.0
     for entry in design.components.values():
+        if masters[entry["master"]]["class"] == "CORE SPACER":
+            continue
         width, height = masters[entry["master"]]["size"]
         used += width * height
     area = (core[2] - core[0]) * (core[3] - core[1])
@@ -344,6 +346,7 @@ def check_pins(design, masters, settings):
 
 def check_macros(design, masters, settings, core):
     channel = setting(settings, "channel", float)
+    cache_gap = setting(settings, "cache_gap", float)
     findings = []
 
     def placed(master):
@@ -389,7 +392,7 @@ def check_macros(design, masters, settings, core):
                     findings.append(f"walk cache {name} stands in the {cache} column")
                 if abs(box[1] - bottom) > POSITION_TOLERANCE:
                     findings.append(f"walk cache {name} starts at y {box[1]:.3f}, not stacked from {bottom:.3f}")
-                bottom = box[3]
+                bottom = box[3] + cache_gap
         if abs(east[0][0][2] - core[2]) > POSITION_TOLERANCE:
             findings.append("the host walk-cache column does not stand on the east core edge")
         gap = east[0][0][0] - west[0][0][2]

@@ -114,6 +114,7 @@ proc spread_pins {ports edge from to layers} {
 }
 
 # Figures of the placed block: cells, area, Vt shares, utilization and slack, one a line.
+# Filler cells count for none of them.
 proc write_summary {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -126,7 +127,9 @@ proc write_summary {file} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        if {[$master isBlock]} {
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        } elseif {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             set tap_area [expr {$tap_area + $area}]
@@ -199,3 +202,30 @@ proc write_summary {file} {
     close $channel
 }
 
+
+# Both corners of repair: SS for setup and hold, FF for hold. The macros' typical view serves both.
+proc read_corner_views {} {
+    global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+    define_corners slow fast
+    foreach lib [concat $slow_libs $macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $macro_libs] {
+        read_liberty -corner fast $lib
+    }
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# A stage sources the hook of this name from the tools' folder, where the tools give one.
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        return
+    }
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        uplevel 1 [list source $file]
+    }
+}

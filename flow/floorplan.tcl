@@ -108,7 +108,9 @@ set band_right $x
 
 # WALK CACHES
 # Two columns of four at the south-east corner, guest cache west (FN) and host cache east (N),
-# facing one channel with their backs to the east edge.
+# facing one channel with their backs to the east edge. The macros of a column stand a small
+# gap apart, because the lowest read-data pin of one lies 48 nm above its edge, and a wire to it
+# breaks the M4 spacing to the obstruction of the macro below.
 set caches [macros_of fakeram7_128x64]
 set guest [lmap inst $caches { expr {[string match *gpsc* [$inst getName]] ? $inst : [continue]} }]
 set host [lmap inst $caches { expr {[string match *s2wc* [$inst getName]] ? $inst : [continue]} }]
@@ -123,9 +125,9 @@ set y $core_bottom
 foreach west $guest east $host {
     place_macro -macro_name [$west getName] -location [list $guest_x $y] -orientation MY
     place_macro -macro_name [$east getName] -location [list $host_x $y] -orientation R0
-    set y [expr {$y + $cache_height}]
+    set y [expr {$y + $cache_height + $cache_gap}]
 }
-set columns_top $y
+set columns_top [expr {$y - $cache_gap}]
 lappend channels [list [expr {$guest_x + $cache_width}] $core_bottom $host_x $columns_top]
 if {$guest_x < $band_right && $columns_top > $band_bottom} {
     error "floorplan: walk-cache columns overlap the splinter band; the outline is too small"

@@ -175,3 +175,80 @@ proc stitch_scan_chains {} {
     link_chain [snake_order $cfg 10.0] $cfg_chain
     puts "SCAN chain $cfg_chain: [llength $cfg] cfg_clk flops"
 }
+
+# The loads of a net behind its buffers and inverter pairs, and those cells, as {loads cells}.
+proc fanout_behind_buffers {net {inverted 0}} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master] && ![$inst isDoNotTouch]} {
+            lappend buffers $inst
+            set flips [string match INV* $master]
+            lassign [fanout_behind_buffers [[$inst findITerm Y] getNet] [expr {$inverted ^ $flips}]] more inner
+            lappend loads {*}$more
+            lappend buffers {*}$inner
+        } elseif {$inverted} {
+            error "scan: [$inst getName] takes [$net getName] inverted"
+        } else {
+            lappend loads $iterm
+        }
+    }
+    list $loads $buffers
+}
+
+# Replaces the buffers behind a port's net by a tree built by location: the loads in snake
+# order are cut into groups of at most fanout, each under a buffer at its centre, and so on
+# up to one buffer at the port.
+proc rebuild_buffer_tree {net_name master_name fanout} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    lassign [fanout_behind_buffers $net] loads buffers
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set level 0
+    set count 0
+    while {[llength $loads] > 1} {
+        set ordered [snake_order [lmap load $loads { $load getInst }] [expr {10.0 * ($level + 1)}]]
+        set pin_of {}
+        foreach load $loads {
+            if {[dict exists $pin_of [$load getInst]]} {
+                error "scan: [[$load getInst] getName] takes $net_name twice"
+            }
+            dict set pin_of [$load getInst] $load
+        }
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+            set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+            # A net must not share its instance's name, or SPEF readers take its nodes for pins.
+            set name ${net_name}_tree_${level}_[llength $next]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            set branch [odb::dbNet_create $block $name]
+            [$buffer findITerm Y] connect $branch
+            set x 0
+            set y 0
+            foreach inst $group {
+                set load [dict get $pin_of $inst]
+                $load disconnect
+                $load connect $branch
+                lassign [$inst getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+            }
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+            incr count
+        }
+        set loads $next
+        incr level
+    }
+    [lindex $loads 0] connect $net
+    puts "SCAN $net_name: [llength $buffers] buffers replaced by a tree of $count in $level levels"
+}

@@ -1,6 +1,7 @@
 # DESIGN
 set design ptw
 set threads 4
+set layout_threads 8
 set sdc_file constraints/ptw.sdc
 
 # PLATFORM
@@ -61,6 +62,7 @@ set utilization_tolerance 2.0
 set aspect 1.5
 set core_margin 2.16
 set channel 16.0
+set cache_gap 0.48
 set keepout 25.0
 set west_pin_top 86.0
 set west_ports {core_clk core_rst_n iotlb_*}
@@ -72,3 +74,27 @@ set north_layers {M5 M7}
 # Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry power.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# Register clock pins are held to 60 ps at TT; the tree aims at 45 ps at SS.
+set clock_sink_slew 45
+set clock_skew 40
+set sram_clock_buffer BUFx24_ASAP7_75t_R
+set sram_clock_delay 25
+set sram_clock_trials 8
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_fanout 20
+
+# TIMING REPAIR
+# Margins in ps, for what routing and extraction add after the tree.
+set setup_margin 20
+set hold_margin 15
+
+# ROUTING
+set global_route_adjustment 0.25
+set grt_setup_floor -25
+
+# FINISH
+set filler_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set cell_gds [lmap vt $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layout_tech $platform_dir/KLayout/asap7.lyt

@@ -4,3 +4,7 @@ place-02,worktree,place,37.8,0.0,18.8,0.0985,,7397.3
 place-03,worktree,place,-20.5,-42.7,18.8,0.0985,,7403.8
 place-04,worktree,place,-10.5,-20.5,18.9,0.0995,,7462.6
 place-05,dfd78cd,place,105.4,0.0,19.0,,,8856.8
+cts-01,worktree,cts,1.6,0.0,15.0,,,9636.2
+route-01,worktree,route,82.7,0.0,15.0,0,6,9862.9
+route-02,worktree,route,81.8,0.0,15.0,0,0,9902.0
+route-03,worktree,finish,20.9,0.0,6.0,0,0,9896.8

@@ -36,10 +36,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The SRAM supply pins are M4 bars across each macro. Denser M5 straps over the macros
 # take them up to the M6 straps of the core grid.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_128x64}
+define_pdn_grid -name macros -macro -cells {fakeram_256x128}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The walk-cache macros stand a small gap apart, so their edges fall off the M6 pitch and an
+# M5 strap that ended at an edge would stop inside an M6 strap with no room for a via. Their
+# straps run 1.0 um below and 0.72 um above each macro (the rows above allow no more), so that
+# they cross those M6 straps whole.
+define_pdn_grid -name caches -macro -cells {fakeram7_128x64} -halo {0.0 1.0 0.0 0.72}
+add_pdn_stripe -grid caches -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid caches -layers {M4 M5}
+add_pdn_connect -grid caches -layers {M5 M6}
 
 pdngen -failed_via_report $flow_dir/3_pdn_failed_vias.rpt
 

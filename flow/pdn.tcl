@@ -43,9 +43,9 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 # The walk-cache macros stand a small gap apart, so their edges fall off the M6 pitch and an
 # M5 strap that ended at an edge would stop inside an M6 strap with no room for a via. Their
-# straps run 1.0 um below and 0.72 um above each macro (the rows above allow no more), so that
-# they cross those M6 straps whole.
-define_pdn_grid -name caches -macro -cells {fakeram7_128x64} -halo {0.0 1.0 0.0 0.72}
+# straps run 1.0 um below and 0.3 um above each macro, so that they cross those M6 straps
+# whole; more above would cut the core straps over the rails beside the top macro.
+define_pdn_grid -name caches -macro -cells {fakeram7_128x64} -halo {0.0 1.0 0.0 0.3}
 add_pdn_stripe -grid caches -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid caches -layers {M4 M5}
 add_pdn_connect -grid caches -layers {M5 M6}

@@ -1,7 +1,7 @@
 cts-01: SRAM clocks on the register tree
 ========================================
 
-The first clock tree stage ran on the placed design of the lead's netlist (57,987 cells). The
+The first clock tree stage ran on the placed design of commit dfd78cd (57,987 cells). The
 sixteen SRAM clock pins were taken off ``core_clk`` before the tree was built, and after it
 one buffer at the upper end of each channel (four in the splinter band, one in the
 walk-cache channel) drove them. Each buffer hung on the tree net whose clock, plus a

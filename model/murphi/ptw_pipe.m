@@ -141,7 +141,7 @@ var
   req_in: req_rec;              -- iotlb_req_* as driven
   inv_in: record valid: boolean; d: desc_rec; end;
 
--- HELPERS
+-- FUNCTIONS
 
 function set_of(p: page_t): set_t;
 begin

@@ -12,19 +12,30 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookup rate | 800 M/s | 800.0 M/s | bench run `test=workload,seed=1`, commit ca2c946 |
-| Hit latency without contention | 5 cycles | 5 cycles | bench run `test=workload,seed=1`, commit ca2c946 |
-| Cell count | about 50,000 (ceiling 100,000) | 50,123 synthesized, NUM_CONTEXTS = 23 | runs/contexts.rst |
-| Setup, core_clk at SS | no negative slack | +105 ps at placement, ideal clocks | runs/place-05.rst, commit dfd78cd |
-| Setup and hold, both modes, SS and FF, extracted | no negative slack | open: sign-off on the routed layout in progress | runs/ |
-| SLVT share | at most 35% of cells | 2.6% at placement | runs/place-05.rst |
-| Utilization | 52% | 51.4% at placement | runs/place-05.rst |
-| Outline | about 3:2, wider than tall | 264.87 x 177.12 um (1.50:1), not yet frozen | runs/place-05.rst |
-| Static IR drop | 3% per rail | not measured yet | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20); survivors listed | runs/mutants-01.rst, commit 0c967e7 |
+| Lookup rate | 800 M/s | 800.0 M/s | bench run `test=workload,seed=1`, commit 0c967e7 |
+| Hit latency without contention | 5 cycles | 5 cycles | bench run `test=workload,seed=1`, commit 0c967e7 |
+| Cell count | about 50,000 (ceiling 100,000) | 50,123 synthesized at NUM_CONTEXTS = 23 | runs/contexts.rst |
+| Setup, func, SS, extracted | no negative slack | +48.2 ps | sign-off `slack` on route-03 (runs/route-02.rst) |
+| Hold, func, FF, extracted | no negative slack | +7.2 ps | sign-off `slack` on route-03 |
+| Setup and hold in mode shift | no negative slack | not yet judged by a whole sign-off run | |
+| Clock-pin slew at TT | 60 ps | 26.8 ps | sign-off `clocks` on route-03 |
+| SLVT share | at most 35% of cells | 0.4% | `make vt-check` on route-03 |
+| Utilization | 52% | 53.75% (cells, taps and macros over the core) | `make outline-check` on route-03 |
+| Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um (46,913 um2), 1.495:1 | `flow/outline.tcl` |
+| Static IR drop | 3% per rail | not yet judged by a whole sign-off run | |
+| Router markers, overflow | none | 0 and 0 | route-03 |
+| Coverage | 90% of lines and branches | 99.8% and 98.9% | sign-off `coverage`, commit 0c967e7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) | runs/mutants-01.rst |
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
-only (derated by 10%).
+only (derated by 10%). The route-03 layout was built by the scripts of commit f26f9b6; the later
+fix of the walk-cache power straps (commit f2fb50e) has not yet been routed.
+
+## RTL freeze
+
+The RTL is frozen at commit dfd78cd (no file of `rtl/` has changed since). The outline that 52%
+utilization gives at 3:2 on that netlist is frozen in `flow/outline.tcl`: core 260.55 x 172.80 um
+(4,825 sites by 640 rows), die 264.87 x 177.12 um, 46,913 um2. It never grows.
 
 ## Test command
 
@@ -66,8 +77,12 @@ Other targets: `make place` (flow through placement), `make model` (Murphi model
 
 ## Status
 
-Closed: specification and interface, review table, Murphi models, RTL at full size, testbench
-(all twelve runs pass), NUM_CONTEXTS chosen, flow through placement with setup met at placement.
+Closed: specification and interface, review table, Murphi models, RTL at full size and frozen,
+testbench (all twelve runs pass), coverage and mutants above their bars in CI, NUM_CONTEXTS chosen,
+flow through routing and GDS with setup and hold met in func on the extracted layout, the
+project's own scan, reset, Vt and outline checks.
 
-Open: better tests for the nine surviving mutants, the routed layout's full sign-off,
-coverage, scan shift simulation, RTL freeze. The design is not signed off.
+Open: the whole sign-off run in both modes on a routed layout (timing in shift, IR drop, DRC,
+LVS, crossings and the rest) has not yet finished, so the design is not signed off. Five mutants
+survive (runs/mutants-01.rst); two RTL lines stay uncovered (`ptw_miss` resend, `ptw_walk`
+`table_high`).

@@ -17,7 +17,7 @@ from collections import defaultdict
 
 LAYOUT_LAYERS = [f"M{number}" for number in range(1, 8)]
 POSITION_TOLERANCE = 0.05
-TRANSPARENT_CELLS = re.compile(r"^(BUF|INV|HB)")
+TRANSPARENT_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 # SETTINGS

@@ -8,3 +8,4 @@ cts-01,worktree,cts,1.6,0.0,15.0,,,9636.2
 route-01,worktree,route,82.7,0.0,15.0,0,6,9862.9
 route-02,worktree,route,81.8,0.0,15.0,0,0,9902.0
 route-03,worktree,finish,20.9,0.0,6.0,0,0,9896.8
+signoff-01,f26f9b6,signoff,48.2,0.0,7.2,0,0,9896.8

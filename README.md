@@ -17,12 +17,14 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 | Cell count | about 50,000 (ceiling 100,000) | 50,123 synthesized at NUM_CONTEXTS = 23 | runs/contexts.rst |
 | Setup, func, SS, extracted | no negative slack | +48.2 ps | sign-off `slack` on route-03 (runs/route-02.rst) |
 | Hold, func, FF, extracted | no negative slack | +7.2 ps | sign-off `slack` on route-03 |
-| Setup and hold in mode shift | no negative slack | not yet judged by a whole sign-off run | |
+| Setup and hold in mode shift | no negative slack | +5,260 ps setup at SS, +7.2 ps hold at FF | sign-off on route-03 (runs/signoff-first.rst) |
 | Clock-pin slew at TT | 60 ps | 26.8 ps | sign-off `clocks` on route-03 |
 | SLVT share | at most 35% of cells | 0.4% | `make vt-check` on route-03 |
 | Utilization | 52% | 53.75% (cells, taps and macros over the core) | `make outline-check` on route-03 |
 | Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um (46,913 um2), 1.495:1 | `flow/outline.tcl` |
-| Static IR drop | 3% per rail | not yet judged by a whole sign-off run | |
+| Static IR drop | 3% per rail | 9.52% VDD, 7.44% VSS: missed, pending | sign-off `ir` on route-03 |
+| Slew, capacitance, fanout | Liberty's limits | 11 scan enable tree pins over 320 ps (406.5 ps): missed, pending | sign-off `electrical` on route-03 |
+| DRC, LVS, crossings, equivalence | clean | pass | sign-off on route-03 |
 | Router markers, overflow | none | 0 and 0 | route-03 |
 | Coverage | 90% of lines and branches | 99.8% and 98.9% | sign-off `coverage`, commit 0c967e7 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 85% (17 of 20) | runs/mutants-01.rst |
@@ -82,7 +84,8 @@ testbench (all twelve runs pass), coverage and mutants above their bars in CI, N
 flow through routing and GDS with setup and hold met in func on the extracted layout, the
 project's own scan, reset, Vt and outline checks.
 
-Open: the whole sign-off run in both modes on a routed layout (timing in shift, IR drop, DRC,
-LVS, crossings and the rest) has not yet finished, so the design is not signed off. Five mutants
+Open: the first whole sign-off run (runs/signoff-first.rst) fails on static IR drop (9.52% and
+7.44% against 3%) and on the slew of the scan enable tree; both stand in signoff/pending. The design
+is not signed off. The walk-cache grid fix of commit f2fb50e has not been routed yet. Five mutants
 survive (runs/mutants-01.rst); two RTL lines stay uncovered (`ptw_miss` resend, `ptw_walk`
 `table_high`).

@@ -77,3 +77,10 @@ min = 800.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 5.0
+
+# OUTLINE
+# Frozen at RTL freeze: 52% utilization at about 3:2 gives a die of 264.87 x 177.12 um.
+# It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 46914.0

@@ -163,7 +163,17 @@ foreach channel $channels {
 }
 
 # SCAN ENABLE TREE
-rebuild_buffer_tree scan_en $scan_enable_buffer $scan_enable_fanout
+# scan_en is held constant in both modes, so the router's repairs take its nets for ideal,
+# leave their slew alone and size their buffers down, while sign-off times the real edge.
+# The tree is repaired here with scan_en free, and its buffers are then kept as they are.
+rebuild_buffer_tree scan_en $scan_enable_buffer $scan_enable_fanout $scan_enable_branch $scan_enable_branches
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+lassign [fanout_behind_buffers [$block findNet scan_en]] scan_enable_loads scan_enable_buffers
+set_dont_touch [get_cells [lmap buffer $scan_enable_buffers { $buffer getName }]]
+puts "SCAN scan_en: [llength $scan_enable_buffers] buffers held after repair"
 detailed_placement
 estimate_parasitics -placement
 

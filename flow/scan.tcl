@@ -201,8 +201,9 @@ proc fanout_behind_buffers {net {inverted 0}} {
 
 # Replaces the buffers behind a port's net by a tree built by location: the loads in snake
 # order are cut into groups of at most fanout, each under a buffer at its centre, and so on
-# up to one buffer at the port.
-proc rebuild_buffer_tree {net_name master_name fanout} {
+# up to one buffer at the port. The levels above the leaves take the branch master and fanout,
+# because their wires are the long ones.
+proc rebuild_buffer_tree {net_name master_name fanout branch_master_name branch_fanout} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     lassign [fanout_behind_buffers $net] loads buffers
@@ -215,6 +216,10 @@ proc rebuild_buffer_tree {net_name master_name fanout} {
     set level 0
     set count 0
     while {[llength $loads] > 1} {
+        if {$level == 1} {
+            set master [[ord::get_db] findMaster $branch_master_name]
+            set fanout $branch_fanout
+        }
         set ordered [snake_order [lmap load $loads { $load getInst }] [expr {10.0 * ($level + 1)}]]
         set pin_of {}
         foreach load $loads {

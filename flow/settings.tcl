@@ -82,13 +82,16 @@ set clock_skew 40
 set sram_clock_buffer BUFx24_ASAP7_75t_R
 set sram_clock_delay 25
 set sram_clock_trials 8
-set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 20
+set scan_enable_branch BUFx8_ASAP7_75t_R
+set scan_enable_branches 6
+set scan_enable_slew_margin 30
 
 # TIMING REPAIR
 # Margins in ps, for what routing and extraction add after the tree.
 set setup_margin 20
-set hold_margin 15
+set hold_margin 10
 
 # ROUTING
 set global_route_adjustment 0.25

@@ -9,3 +9,5 @@ route-01,worktree,route,82.7,0.0,15.0,0,6,9862.9
 route-02,worktree,route,81.8,0.0,15.0,0,0,9902.0
 route-03,worktree,finish,20.9,0.0,6.0,0,0,9896.8
 signoff-01,f26f9b6,signoff,48.2,0.0,7.2,0,0,9896.8
+route-04,worktree,finish,44.8,0.0,5.5,0,0,10054.0
+route-05,worktree,finish,24.9,0.0,6.3,0,0,9880.5

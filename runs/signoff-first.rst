@@ -44,3 +44,30 @@ Diagnosis
   against 320 ps). A lower fanout for the tree (``scan_enable_fanout``) is the first fix to try.
 
 Both misses stand in signoff/pending with these figures.
+
+Follow-up
+---------
+
+- The project's own checks of that ``make signoff`` ran after the command, on a layout that
+  make had rebuilt meanwhile because the flow's settings had changed during the run, so their
+  passes do not belong to route-03. All of them pass on route-05.
+- Scan enable slew: the router takes a net that case analysis holds constant for ideal, and
+  had sized the tree's upper buffers down. route-04 repairs the tree with ``scan_en`` free and
+  holds its buffers, and route-05 brings the area back within the utilization target.
+  Sign-off finds no pin over its slew limit on either (worst 252.7 and 261.3 ps), so the
+  electrical rows left the pending list.
+- IR drop: analysed in run ir-01. It stays at 9.69% (VDD) and 7.86% (VSS) on route-04 and
+  route-05 and remains pending.
+
+============================== ============ ============ ============
+Sign-off figure                route-03     route-04     route-05
+============================== ============ ============ ============
+Setup slack, func at SS        +48.2 ps     +85.7 ps     +62.6 ps
+Hold slack, func at FF         +7.2 ps      +8.3 ps      +8.0 ps
+Pins over the slew limit       11           0            0
+IR drop, VDD                   9.52%        9.69%        9.69%
+IR drop, VSS                   7.44%        7.86%        7.86%
+============================== ============ ============ ============
+
+The figures of route-04 and route-05 come from ``--only slack,electrical,clocks`` and
+``--only power,ir``; the whole command has not run again since.

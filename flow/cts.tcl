@@ -15,14 +15,47 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The macros leave core_clk before the tree is built, so that the builder balances the
-# registers alone. Their clock pins join the finished tree through the channel buffers below.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
-        lappend macros $inst
+# registers alone. Their clock entries join the finished tree through the channel buffers
+# below. A walk-cache macro is clocked through its own clock gate, whose clock pin is then its
+# entry. The gate moves beside the macro's clock pin on the channel side and takes a stronger
+# size, because the library's smallest gate adds about 130 ps to the channel's clock.
+proc clock_entry {inst} {
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        return $pin
     }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] findITerm CLK]
+        }
+    }
+    return $pin
 }
+
+set macros {}
+set clock_entries {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set entry [clock_entry $inst]
+    $entry disconnect
+    dict set clock_entries [$inst getName] $entry
+    set gate [$entry getInst]
+    if {$gate eq $inst} continue
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set gate_width [microns [[$gate getMaster] getWidth]]
+    if {[$inst getOrient] eq "MY"} {
+        set gate_x [expr {$pin_x + 1.0}]
+    } else {
+        set gate_x [expr {$pin_x - 1.0 - $gate_width}]
+    }
+    place_inst -name [$gate getName] -location [list $gate_x [expr {$pin_y - 0.5}]]
+}
+detailed_placement
 
 # CLOCK TREES
 # core_clk enters at the west edge and cfg_clk at the north edge. Each gets its own tree.
@@ -113,7 +146,7 @@ foreach channel $channels {
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     foreach inst $group {
-        [$inst findITerm clk] connect $sram_net
+        [dict get $clock_entries [$inst getName]] connect $sram_net
     }
     assign_ndr -ndr sram_clock -net $name
     set clock_pins [lmap inst $group { get_pins [$inst getName]/clk }]

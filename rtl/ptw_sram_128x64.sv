@@ -8,8 +8,20 @@ module ptw_sram_128x64 (
   output logic [63:0] rdata
 );
 
-  fakeram7_128x64 u_ram (
+  // The macro's clock pin draws its energy at every edge, enabled or not, and a walk cache is
+  // accessed only while walks run. Its clock therefore runs only in cycles with an access, and
+  // the output holds between reads, which no reader uses.
+  logic ram_clk;
+
+  ptw_clock_gate u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (1'b0),
+    .gclk    (ram_clk)
+  );
+
+  fakeram7_128x64 u_ram (
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

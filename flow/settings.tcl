@@ -75,11 +75,19 @@ set north_layers {M5 M7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# POWER GRID
+# M8 and M9 carry power alone. Their straps take the deck's widest metal (2 um) less a
+# margin, at the spacing of wide metal (1 um), so each rail has a strap every 6 um.
+set top_strap_width 1.92
+set top_strap_spacing 1.08
+set top_strap_pitch 6.0
+
 # CLOCK TREE
 # Register clock pins are held to 60 ps at TT; the tree aims at 45 ps at SS.
 set clock_sink_slew 45
 set clock_skew 40
 set sram_clock_buffer BUFx24_ASAP7_75t_R
+set sram_clock_gate ICGx4_ASAP7_75t_R
 set sram_clock_delay 25
 set sram_clock_trials 8
 set scan_enable_buffer BUFx4f_ASAP7_75t_R

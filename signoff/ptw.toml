@@ -1,10 +1,14 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
+# A trial layout in another folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/7_final.def"
-gds = "build/flow/7_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/7_final.def"
+gds = "$flow/7_final.gds"
 
 # MODES
 [[mode]]
@@ -23,15 +27,16 @@ sdc = ["constraints/ptw.sdc"]
 [power]
 workload = "test=workload,seed=1"
 sources.VDD = [
-    ["M9", 28.96, 13.56], ["M9", 72.16, 13.56], ["M9", 136.96, 13.56], ["M9", 180.16, 13.56], ["M9", 223.36, 13.56],
-    ["M9", 28.96, 63.56], ["M9", 72.16, 63.56], ["M9", 136.96, 63.56], ["M9", 180.16, 63.56], ["M9", 223.36, 63.56],
-    ["M9", 28.96, 113.56], ["M9", 72.16, 113.56], ["M9", 136.96, 113.56], ["M9", 180.16, 113.56], ["M9", 223.36, 113.56],
-    ["M9", 28.96, 163.56], ["M9", 72.16, 163.56], ["M9", 136.96, 163.56], ["M9", 180.16, 163.56], ["M9", 223.36, 163.56],
+    ["M9", 32.40, 13.56], ["M9", 80.40, 13.56], ["M9", 134.40, 13.56], ["M9", 182.40, 13.56], ["M9", 230.40, 13.56],
+    ["M9", 32.40, 63.56], ["M9", 80.40, 63.56], ["M9", 134.40, 63.56], ["M9", 182.40, 63.56], ["M9", 230.40, 63.56],
+    ["M9", 32.40, 113.56], ["M9", 80.40, 113.56], ["M9", 134.40, 113.56], ["M9", 182.40, 113.56], ["M9", 230.40, 113.56],
+    ["M9", 32.40, 163.56], ["M9", 80.40, 163.56], ["M9", 134.40, 163.56], ["M9", 182.40, 163.56], ["M9", 230.40, 163.56],
 ]
 sources.VSS = [
-    ["M9", 4.16, 38.56], ["M9", 47.36, 38.56], ["M9", 112.16, 38.56], ["M9", 155.36, 38.56], ["M9", 198.56, 38.56], ["M9", 241.76, 38.56],
-    ["M9", 4.16, 88.56], ["M9", 47.36, 88.56], ["M9", 112.16, 88.56], ["M9", 155.36, 88.56], ["M9", 198.56, 88.56], ["M9", 241.76, 88.56],
-    ["M9", 4.16, 138.56], ["M9", 47.36, 138.56], ["M9", 112.16, 138.56], ["M9", 155.36, 138.56], ["M9", 198.56, 138.56], ["M9", 241.76, 138.56],
+    ["M9", 5.40, 38.56], ["M9", 59.40, 38.56], ["M9", 107.40, 38.56], ["M9", 155.40, 38.56], ["M9", 209.40, 38.56],
+    ["M9", 257.40, 38.56], ["M9", 5.40, 88.56], ["M9", 59.40, 88.56], ["M9", 107.40, 88.56], ["M9", 155.40, 88.56],
+    ["M9", 209.40, 88.56], ["M9", 257.40, 88.56], ["M9", 5.40, 138.56], ["M9", 59.40, 138.56], ["M9", 107.40, 138.56],
+    ["M9", 155.40, 138.56], ["M9", 209.40, 138.56], ["M9", 257.40, 138.56],
 ]
 
 # MACROS

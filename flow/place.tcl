@@ -15,7 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
-set density 0.65
+# The cells cover a third of the rows outside the macros. At a target density of 0.65 the placer
+# packed them into the middle of the south half and left the rows by the west pins empty; at 0.45
+# the logic spreads over the south half and the response registers move next to their pins.
+set density 0.45
 global_placement -timing_driven -density $density
 
 # SCAN CHAINS

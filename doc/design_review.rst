@@ -77,7 +77,7 @@ Findings
      - A walk restarted by the late change sends its domain read on its own ID while its old PTE read is still out. The old beat returns first.
      - moderate
      - A restarting walk first absorbs its outstanding read.
-     - the late change's testbench, a case of its own
+     - bench run ``test=eco/restart`` on the ECO build, Murphi ``ptw_msg_restart`` and its broken variant ``msg_restart_early``
    * - R13
      - The duplicate check reads the set's tags from the SRAM, so a fill needs a read and a write. Gating the write on the same cycle's compare does not fit.
      - minor

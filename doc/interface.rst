@@ -314,6 +314,8 @@ A matching walk is killed at the edge that accepts the descriptor. It issues no 
 has outstanding, caches nothing, and answers its request with a fault of cause 1 (retry). A pending fill that
 matches is dropped.
 
+The ECO build restarts some walks instead, as section "Late change: restart of a walk in its 2 MB phase" states.
+
 Domain and range descriptors then sweep all 256 sets of the splinter cache and all 128 sets of both walk caches,
 clearing every matching entry. The guest paging-structure cache is matched by domain and IOVA range, the stage-2
 walk cache by domain and guest-physical range, and a guest-physical range clears no guest paging-structure entry.
@@ -432,3 +434,59 @@ Integration
 - Tie ``scan_en`` and ``test_mode`` low in functional use.
 - Reset the IOTLB requester, the AXI memory path and the command unit with ``core_rst_n``.
 - Provide VDD and VSS bumps on a 50 um pitch or finer over the block; the block's IR-drop figure assumes it.
+
+Late change: restart of a walk in its 2 MB phase
+------------------------------------------------
+
+This section applies to the ECO build only, the signed-off database with the late change. The base build
+behaves as the sections above state, and nothing here changes it.
+
+A walk is in its 2 MB phase from the edge at which its guest leaf read returns a valid 2 MB leaf until the host
+walk of its final page has ended. In that phase it also matches a guest-physical range descriptor of its domain
+that overlaps the 2 MB guest frame of that leaf. A walk that matches so is not killed but restarts. It issues no
+further read of the old walk, absorbs the read it has outstanding, and then walks again from its domain table
+read with the tables and configuration of that time. It caches nothing of the old walk, keeps its request and
+answers it once, with the result of the new walk.
+
+We settled the following points.
+
+- Restart or kill. A descriptor has one type, so at its acceptance it either restarts a walk or kills it. A
+  guest-physical range that overlaps the 2 MB frame restarts a walk in its 2 MB phase also where the range
+  covers the walk's final 4 KB page, which the base rules would kill. The restart wins, because the rule asks a
+  matching walk to restart rather than drop its fill. Domain and IOVA-range descriptors kill a walk in this
+  phase as in the base build.
+- A second descriptor while the walk absorbs. Until its old read has returned, a restarting walk holds no
+  guest-physical compare address and no final size. A guest-physical range does not touch it, and a domain or
+  IOVA-range descriptor that matches it (the IOVA range compared with the 1 GB page) kills it. The kill wins,
+  and the walk answers retry once the old read has returned.
+- Waits. A wait accepted while a walk restarts, absorbing or walking again, completes only after that walk has
+  answered or been killed, like any walk in flight at the wait's acceptance.
+- Counters and fault records. A restart does not end the walk. No counter counts it as a walk, kill, fault or
+  retry, and the walk is counted once, by its final outcome. The absorbed read's data and response code are
+  dropped, so an error response on it records no fault. A fault of the new walk is recorded as any fault.
+- AXI ID. The new walk reads its domain table on its own ID only after the old read has returned, that is after
+  its response was accepted at an edge with ``axi_rvalid`` and ``axi_rready`` high. No read ever issues on an
+  ID whose earlier read is still outstanding.
+
+For misses a restart ends the walk as a kill does. Misses that wait on it replay their lookup, and a miss on
+its page does not wait on it until it walks again.
+
+The late change adds these entries to section "Where requests meet":
+
+================================================ ===================================================================
+Case                                             Outcome
+================================================ ===================================================================
+A range over the final page in the 2 MB phase    The walk restarts and is not killed. It never answers retry for
+                                                 that range, and its answer is the result of the new walk.
+A descriptor while a restarting walk absorbs     A guest-physical range does not touch the walk. A domain or
+                                                 IOVA-range descriptor that matches it kills it, and it answers
+                                                 retry once the old read has returned.
+A wait during a restart                          The wait completes after that walk has answered or been killed,
+                                                 whether it was absorbing or walking again at the acceptance.
+A range accepted as the 2 MB phase ends          A walk whose last host read returns at the edge that accepts the
+                                                 range is compared as it was before the edge, still in its 2 MB
+                                                 phase, so it restarts when the range overlaps its frame. The
+                                                 returning beat is the read it absorbs.
+The new domain read and the old read             The domain read is issued after the old read's response has been
+                                                 accepted, never beside it on the walk's ID.
+================================================ ===================================================================

@@ -18,6 +18,9 @@ INV_IOVA = 1
 INV_GPA = 2
 INV_WAIT = 3
 
+KILL = "kill"
+RESTART = "restart"
+
 MASK48 = (1 << 48) - 1
 MASK52 = (1 << 52) - 1
 
@@ -98,6 +101,7 @@ class Walk:
         self.translation = None
         self.cause = 0
         self.final_gpa = None
+        self.guest_level = None
         self.guest_tables = []
 
 
@@ -172,6 +176,7 @@ def walk(memory, config, domain, iova):
         guest_table = bits(word, 47, 12) << PAGE_SHIFT
 
     result.final_gpa = final_gpa
+    result.guest_level = guest_level
     host = host_walk(memory, result, host_root, final_gpa)
     if host is None:
         return result
@@ -238,12 +243,14 @@ def entry_matches(descriptor, entry):
     return overlaps(base, size, entry.translation.gpa_2m << 21, 1 << 21)
 
 
-class WalkState(namedtuple("WalkState", "domain iova final_size guest_pages finished_gpa_2m")):
+class WalkState(namedtuple("WalkState", "domain iova final_size guest_pages finished_gpa_2m leaf_gpa_2m",
+                           defaults=(None,))):
     """What an invalidation can see of a walk in flight.
 
     final_size is None until the guest and host leaves are known; guest_pages lists the 4 KB
     guest-physical pages that the walk matches at that moment; finished_gpa_2m is set once the
-    translation is finished and waits to fill or to answer.
+    translation is finished and waits to fill or to answer. leaf_gpa_2m is the 2 MB guest frame
+    of a guest 2 MB leaf while the host walk of the final page runs; only the late change reads it.
     """
 
 
@@ -267,6 +274,20 @@ def walk_matches(descriptor, state):
     return False
 
 
+def walk_action(descriptor, state, late_change=False):
+    """KILL, RESTART or None for a walk in flight when the descriptor is accepted.
+
+    With the late change a guest-physical range that overlaps the 2 MB frame of a walk in its
+    2 MB phase restarts it, also where the range covers the final 4 KB page.
+    """
+    if (late_change and descriptor.kind == INV_GPA and descriptor.domain == state.domain
+            and state.leaf_gpa_2m is not None):
+        base, size = descriptor_range(descriptor)
+        if overlaps(base, size, state.leaf_gpa_2m << 21, 1 << 21):
+            return RESTART
+    return KILL if walk_matches(descriptor, state) else None
+
+
 def walk_state_at(walk_record, domain, iova, read_number):
     """State of a walk while its read number read_number is outstanding (0 is the domain read)."""
     guest_pages = []
@@ -275,7 +296,16 @@ def walk_state_at(walk_record, domain, iova, read_number):
         guest_pages.append(purpose[1])
     elif purpose[0] == "guest":
         guest_pages.append(purpose[2] >> PAGE_SHIFT)
-    return WalkState(domain, iova, None, guest_pages, None)
+    leaf_gpa_2m = None
+    last_guest = max(number for number, read in enumerate(walk_record.reads) if read.purpose[0] != "host")
+    if walk_record.guest_level == 1 and read_number > last_guest:
+        leaf_gpa_2m = walk_record.final_gpa >> 21
+    return WalkState(domain, iova, None, guest_pages, None, leaf_gpa_2m)
+
+
+def restarting_walk_state(domain, iova):
+    """A restarting walk holds no guest-physical compare address and no final size."""
+    return WalkState(domain, iova, None, [], None)
 
 
 def finished_walk_state(walk_record, domain, iova):
@@ -366,11 +396,13 @@ class Ptw:
     takes the interleavings of concurrent traffic from the version rules of its scoreboard.
     """
 
-    def __init__(self, memory, config):
+    def __init__(self, memory, config, late_change=False):
         self.memory = memory
         self.config = config
+        self.late_change = late_change
         self.cache = SplinterCache()
         self.walk_caches = WalkCaches()
+        self.flights = []
         self.hits = 0
         self.walks = 0
         self.faults = 0
@@ -394,13 +426,82 @@ class Ptw:
 
     def invalidate(self, value):
         descriptor = decode_descriptor(value)
+        for flight in self.flights:
+            flight.meet(descriptor, self.late_change)
         self.walk_caches.invalidate(descriptor)
         return self.cache.invalidate(descriptor)
 
     def reset_core(self):
         self.cache.clear()
         self.walk_caches.clear()
+        self.flights = []
         self.hits = self.walks = self.faults = 0
+
+    # walks held in flight
+
+    def start(self, domain, iova, access, read_number=-1):
+        """Walks a missing request and holds it at one read (its last by default) for descriptors."""
+        assert self.config.enabled and self.cache.lookup(domain, iova) is None, "start needs a miss"
+        self.walks += 1
+        flight = Flight(domain, iova, access, walk(self.memory, self.config, domain, iova), read_number)
+        self.flights.append(flight)
+        return flight
+
+    def release(self, flight, read_number=None):
+        """The held read returns; the walk answers, or after a restart walks the present tables again.
+
+        The restarted walk is held once more when read_number is given, and then answers None here.
+        """
+        if flight.outcome == KILL:
+            return self._answer(flight, fault(CAUSE_RETRY))
+        if flight.outcome == RESTART:
+            flight.outcome = None
+            flight.restarts += 1
+            flight.record = walk(self.memory, self.config, flight.domain, flight.iova)
+            if read_number is not None:
+                flight.hold(read_number)
+                return None
+        record = flight.record
+        if record.translation is None:
+            return self._answer(flight, fault(record.cause))
+        self.cache.fill(flight.domain, flight.iova, record.translation)
+        return self._answer(flight, respond(record.translation, flight.access))
+
+    def _answer(self, flight, result):
+        self.flights.remove(flight)
+        flight.result = result
+        if result.fault:
+            self.faults += 1
+        return result
+
+
+class Flight:
+    """A walk held at one read. It answers what it read when it started unless a descriptor meets it.
+
+    A restarted walk drops the read it absorbs, data and response code, and is still one walk.
+    """
+
+    def __init__(self, domain, iova, access, record, read_number):
+        self.domain = domain
+        self.iova = iova
+        self.access = access
+        self.record = record
+        self.outcome = None
+        self.restarts = 0
+        self.result = None
+        self.hold(read_number)
+
+    def hold(self, read_number):
+        self.read_number = read_number % len(self.record.reads)
+
+    def state(self):
+        if self.outcome == RESTART:
+            return restarting_walk_state(self.domain, self.iova)
+        return walk_state_at(self.record, self.domain, self.iova, self.read_number)
+
+    def meet(self, descriptor, late_change):
+        if self.outcome != KILL:
+            self.outcome = walk_action(descriptor, self.state(), late_change) or self.outcome
 
 
 class WaitTracker:

@@ -4,6 +4,8 @@ const
   NUM_PAGES: 2;                 -- one IOVA page per splinter set, both in one 2 MB page
   QUEUE_SIZE: 2;
   NUM_CHANGES: 1;               -- page-table edits in one run
+  RESTART: false;               -- late change: a walk on a guest 2 MB leaf restarts on its frame
+  START_FRAME: 0;               -- guest frame of both pages at the start; frame 1 has host 4 KB pages
 
   -- broken variants, each expected to fail one check
   FAULT_TABLE_KILL: false;      -- no guest-physical match on the guest table page
@@ -15,6 +17,7 @@ const
   FAULT_MERGE_KILLED: false;    -- a miss may wait on a killed walk
   FAULT_DOUBLE_RETRY: false;    -- a killed walk answers again when its read returns
   FAULT_PARK_WAKE: false;       -- parked misses wake only when a walk fills
+  FAULT_RESTART_EARLY: false;   -- a restarted walk reads its domain entry before its old read returns
   CHECK_ORDER: true;
   CHECK_HOLDER: true;
 
@@ -56,7 +59,7 @@ type
 
   -- Each step holds one outstanding read. Its value is taken when the read is
   -- issued, the earliest the memory could answer it.
-  step_t: enum { C_FREE, C_DT, C_HT, C_GT, C_HF, C_DONE, C_ABSORB };
+  step_t: enum { C_FREE, C_DT, C_HT, C_GT, C_HF, C_DONE, C_ABSORB, C_RESTART, C_RKILLED };
   ctx_rec: record
     step: step_t;
     owner: id_t;
@@ -68,6 +71,7 @@ type
     xl: xl_t;
     hold: boolean;              -- the active wait waits for it
     old: boolean;               -- ghost: in flight when the wait was accepted
+    early: boolean;             -- its old read is still out beside the domain read
   end;
 
   rstate_t: enum { R_IDLE, R_LOOKUP, R_PARKED, R_WAITING, R_WALKING, R_REPLAY, R_ANSWERED };
@@ -111,6 +115,7 @@ var
   qlen: qcount_t;
   act: record valid: boolean; d: desc_t; sweep: sweep_t; cpl: boolean; end;
   wake: boolean;                -- broken variant only
+  unchanged_sent: boolean;      -- a descriptor without a change has been queued
 
 -- TRANSLATION
 
@@ -202,7 +207,28 @@ end;
 
 function walking(c: ctx_t): boolean;
 begin
-  return ctx[c].step != C_FREE & ctx[c].step != C_ABSORB;
+  return ctx[c].step != C_FREE & ctx[c].step != C_ABSORB & ctx[c].step != C_RKILLED;
+end;
+
+-- A walk killed while it restarts still owes its request the retry.
+function holder(c: ctx_t): boolean;
+begin
+  return walking(c) | ctx[c].step = C_RKILLED;
+end;
+
+-- Every guest-physical range of the model lies in one 2 MB frame.
+function restart_hit(d: desc_t; c: ctx_t): boolean;
+begin
+  return RESTART & d.kind = D_GPA & ctx[c].step = C_HF & ctx[c].gbig & gpa_frame_hit(d, ctx[c].gfr);
+end;
+
+function reads_out(c: ctx_t): 0..2;
+begin
+  switch ctx[c].step
+  case C_FREE, C_DONE: return 0;
+  case C_DT:           return ctx[c].early ? 2 : 1;
+  else                 return 1;
+  end;
 end;
 
 function live_on(c: ctx_t; p: page_t): boolean;
@@ -210,7 +236,7 @@ begin
   if FAULT_MERGE_KILLED & ctx[c].step = C_ABSORB then
     return ctx[c].page = p;
   end;
-  return walking(c) & ctx[c].page = p;
+  return walking(c) & ctx[c].step != C_RESTART & ctx[c].page = p;
 end;
 
 -- RESPONSES
@@ -309,8 +335,34 @@ begin
   ctx[c].fault := !dt_valid;
   ctx[c].hold := false;
   ctx[c].old := false;
+  ctx[c].early := false;
   req[i].state := R_WALKING;
   req[i].ctx := c;
+end;
+
+-- The walk keeps its request and its place in a wait, and absorbs its read first. For misses it
+-- ends as at a kill, so waiting misses replay, and none waits on it until it walks again.
+procedure restart(c: ctx_t);
+var i: id_t; p: page_t; h: boolean; o: boolean;
+begin
+  release(c);
+  i := ctx[c].owner;
+  p := ctx[c].page;
+  h := ctx[c].hold;
+  o := ctx[c].old;
+  undefine ctx[c];
+  ctx[c].owner := i;
+  ctx[c].page := p;
+  ctx[c].hold := h;
+  ctx[c].old := o;
+  if FAULT_RESTART_EARLY then
+    ctx[c].step := C_DT;
+    ctx[c].fault := !dt_valid;
+    ctx[c].early := true;
+  else
+    ctx[c].step := C_RESTART;
+    ctx[c].early := false;
+  end;
 end;
 
 procedure kill(c: ctx_t);
@@ -318,6 +370,16 @@ var i: id_t; p: page_t; done: boolean;
 begin
   walk_answer_check(c);
   i := ctx[c].owner;
+  if ctx[c].step = C_RESTART then
+    -- the retry waits for the read that the restart absorbs
+    release(c);
+    undefine ctx[c];
+    ctx[c].step := C_RKILLED;
+    ctx[c].owner := i;
+    ctx[c].hold := false;
+    ctx[c].old := false;
+    return;
+  end;
   p := ctx[c].page;
   done := ctx[c].step = C_DONE;
   post_fault(i, F_RETRY);
@@ -422,7 +484,9 @@ begin
     act.sweep := 0;
     for c: ctx_t do
       if walking(c) then
-        if walk_hit(d, c) then
+        if restart_hit(d, c) then
+          restart(c);
+        elsif walk_hit(d, c) then
           kill(c);
         end;
       end;
@@ -477,7 +541,7 @@ startstate
 begin
   dt_valid := true;
   table_at := 0;
-  gt := table_of(true, 0, 0);
+  gt := table_of(true, START_FRAME, START_FRAME);
   hbig[0] := true;
   hbig[1] := false;
   for f: gframe_t do
@@ -512,6 +576,7 @@ begin
   undefine act;
   act.valid := false;
   wake := false;
+  unchanged_sent := false;
 end;
 
 -- REQUESTS
@@ -590,6 +655,9 @@ ruleset c: ctx_t do
       final_step(c);
     case C_HF:
       ctx[c].step := C_DONE;
+    case C_RESTART:
+      ctx[c].step := C_DT;
+      ctx[c].fault := !dt_valid;
     else
       error "read data in a state without a read";
     end;
@@ -603,6 +671,15 @@ ruleset c: ctx_t do
       walk_answer_check(c);
       post_fault(ctx[c].owner, F_RETRY);
     end;
+    free_ctx(c);
+  end;
+
+  rule "killed restart's read returns"
+    ctx[c].step = C_RKILLED
+  ==>
+  begin
+    walk_answer_check(c);
+    post_fault(ctx[c].owner, F_RETRY);
     free_ctx(c);
   end;
 
@@ -801,6 +878,23 @@ ruleset f: gframe_t do
   end;
 end;
 
+-- With the late change software may also send one domain descriptor that changes nothing, so that
+-- a second descriptor can meet a restarting walk within one change. An IOVA range would do the same
+-- here, since it compares a restarting walk as 1 GB. The descriptor is offered only while a walk
+-- restarts, which keeps the run within its time.
+rule "domain descriptor without a change"
+  RESTART & !stopped & !unchanged_sent & qlen < QUEUE_SIZE
+  & exists c: ctx_t do ctx[c].step = C_RESTART end
+==>
+var d: desc_t;
+begin
+  undefine d;
+  d.kind := D_DOMAIN;
+  queue[qlen] := d;
+  qlen := qlen + 1;
+  unchanged_sent := true;
+end;
+
 rule "requester and software stop"
   !stopped
 ==>
@@ -831,9 +925,33 @@ invariant "every outstanding request has one holder"
   ( (forall i: id_t do
       (pend[i] = (req[i].state != R_IDLE))
       & (rsp[i].valid = (req[i].state = R_ANSWERED))
-      & (req[i].state = R_WALKING -> (walking(req[i].ctx) & ctx[req[i].ctx].owner = i))
+      & (req[i].state = R_WALKING -> (holder(req[i].ctx) & ctx[req[i].ctx].owner = i))
       & (req[i].state = R_WAITING -> (walking(req[i].ctx) & ctx[req[i].ctx].page = req[i].page))
     end)
   & (forall c: ctx_t do
-      walking(c) -> (req[ctx[c].owner].state = R_WALKING & req[ctx[c].owner].ctx = c)
+      holder(c) -> (req[ctx[c].owner].state = R_WALKING & req[ctx[c].owner].ctx = c)
     end) );
+
+invariant "no AXI ID has two reads outstanding"
+  forall c: ctx_t do reads_out(c) <= 1 end;
+
+-- Each collision of the late change is reached; without the change these hold in every state.
+cover "a walk restarts"
+  !RESTART | exists c: ctx_t do ctx[c].step = C_RESTART end;
+
+cover "a range on the final page restarts the walk"
+  !RESTART | exists c: ctx_t do
+    ctx[c].step = C_RESTART & sweeping() & act.d.kind = D_GPA & !act.d.table & !act.d.big
+    & act.d.page = ctx[c].page
+  end;
+
+cover "a second descriptor kills a restarting walk"
+  !RESTART | exists c: ctx_t do ctx[c].step = C_RKILLED end;
+
+cover "a wait holds a restarting walk"
+  !RESTART | exists c: ctx_t do ctx[c].step = C_RESTART & ctx[c].hold end;
+
+cover "a miss on the page of a restarting walk starts its own walk"
+  !RESTART | exists c: ctx_t do exists d: ctx_t do
+    c != d & ctx[c].step = C_RESTART & walking(d) & ctx[d].page = ctx[c].page
+  end end;

@@ -7,6 +7,10 @@ export FLOW_HOME FLOW_DIR
 
 include tools/tools.mk
 include model/murphi/model.mk
+include tb/bench.mk
+include flow/ir.mk
+include eco/eco.mk
+include eco/model.mk
 
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN))
 STAMP = $(PYTHON) flow/stamp.py
@@ -15,7 +19,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: ci ci-function cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
+.PHONY: ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -290,7 +294,7 @@ outline-check-bad:
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
-	diff -r -q tests/cases build/cases --exclude=flow
+	diff -r -q tests/cases build/cases --exclude=flow --exclude=bench --exclude=eco
 
 # DOCUMENTS
 docs-check:
@@ -304,9 +308,14 @@ docs-check:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-function
 
+# The bench with its rule checks, on the RTL and on the mutant that they must catch.
+bench-check:
+	$(MAKE) --no-print-directory bench-rules
+	$(MAKE) --no-print-directory bench-rules-bad
+
 # CI
 # The function checks and the flow run side by side; each writes its own log.
-CI_STEPS = ci-function ci-flow cases-check docs-check
+CI_STEPS = ci-function ci-flow cases-check docs-check bench-check
 
 ci:
 	@mkdir -p build/ci

@@ -158,13 +158,14 @@ class Region:
 
 
 class Domain:
-    def __init__(self, world, number, dt_base, table_level=0, valid=True):
+    def __init__(self, world, number, dt_base, table_level=0, valid=True, table_pages=()):
         self.world = world
         self.number = number
         self.dt_base = dt_base
         self.host_root = world.table_frame()
         self.region = None
         self.host_blocks = {}
+        self.table_pages = list(table_pages)
         if table_level:
             shift = SIZE_SHIFT[table_level]
             gpa = world.gpa_block(shift)
@@ -187,6 +188,11 @@ class Domain:
     def new_guest_table(self):
         if self.region:
             gpa, host, pages, used = self.region
+            if self.table_pages:
+                offset = self.table_pages.pop(0)
+                assert offset < pages and offset not in used
+                used.add(offset)
+                return gpa + (offset << 12)
             while True:
                 offset = self.world.rng.randrange(pages)
                 if offset not in used:
@@ -791,6 +797,35 @@ def build_walks():
     same_page = [case.key(domain, region.page(3), access) for access in (1, 2, 3, 0)]
     others = [case.key(domain, region.page(index), 1) for index in (4, 5, 6)]
 
+    # Two walks under one guest L0 table, whose page shares its stage-2 set (GPA[18:12]) with the guest
+    # root and no other page walked so far. The second walk must find the L0 table page in the other
+    # way of that set.
+    def stage2_set(gpa):
+        return gpa >> 12 & 127
+
+    longest_iova = case.keys[longest_key][1]
+    longest_walk = translate(world.memory, Config(dt_base, True), longest.number, longest_iova, 1)[1]
+    taken = {stage2_set(gpa) for gpa in longest_walk.guest_tables + [longest_walk.final_gpa]}
+    shared, level2_set, level1_set = world.rng.sample([number for number in range(128) if number not in taken], 3)
+    pair_tables = [shared, level2_set + 128 * world.rng.randrange(4), level1_set + 128 * world.rng.randrange(4),
+                   shared + 128 * world.rng.randrange(1, 4)]
+    pair_domain = Domain(world, next(numbers), dt_base, table_level=1, table_pages=pair_tables)
+    pair_keys = []
+    pair_iova = random_iova(case)
+    for iova in (pair_iova, pair_iova ^ (world.rng.randrange(1, 512) << 12)):
+        gpa = world.gpa_block(12)
+        while stage2_set(gpa) in taken | {shared, level2_set, level1_set}:
+            gpa = world.gpa_block(12)
+        pair_region = pair_domain.map_region(iova, 0, 0, gpa=gpa)
+        pair_keys.append(case.key(pair_domain, pair_region.page(0), 1))
+
+    # domain table entries past the 2 MB boundary that DT_BASE[20:12] = 0x1FF puts below them
+    carry_base = (world.host_block(22) + 0x1FF) << 12
+    carry_domains = [Domain(world, next(numbers), carry_base) for _ in range(2)]
+    assert all(domain.number >> 7 for domain in carry_domains)
+    carry_keys = [case.key(domain, domain.map_region(random_iova(case), 0, 0).page(0), 1)
+                  for domain in carry_domains]
+
     case.start(dt_base)
     case.command("KNOBS", 0, QUIET)
     case.command("READCOUNT", 0)
@@ -801,6 +836,22 @@ def build_walks():
     pte_reads = len(record.reads) - domain_reads
     assert (domain_reads, pte_reads) == (1, 24)
     case.command("READCOUNT", 1, domain_reads | pte_reads << 16)
+
+    # the pair: a full walk, then one that hits the guest paging-structure cache and both stage-2 ways
+    full_walk, short_walk = (case.walk_record(key, 0) for key in pair_keys)
+    assert full_walk.guest_tables == short_walk.guest_tables
+    assert stage2_set(full_walk.guest_tables[0]) == stage2_set(full_walk.guest_tables[3]) == shared
+    case.command("READCOUNT", 0)
+    case.push(pair_keys[:1])
+    case.command("DRAIN")
+    case.command("READCOUNT", 1, 1 | (len(full_walk.reads) - 1) << 16)
+    case.command("READCOUNT", 0)
+    case.push(pair_keys[1:])
+    case.command("DRAIN")
+    short_reads = [read for read in short_walk.reads
+                   if read.purpose == ("guest", 0, short_walk.guest_tables[3])
+                   or read.purpose[:2] == ("host", short_walk.final_gpa >> 12)]
+    case.command("READCOUNT", 1, 1 | len(short_reads) << 16)
 
     case.command("KNOBS", 0, knobs(r_gap=10, latency=(1, 30), ar_low=10, ar_stretch=3, exokay=20,
                                    rsp_low=10, rsp_stretch=4))
@@ -838,6 +889,13 @@ def build_walks():
     case.configure(dt_base, True)
     assert disabled == 1
     case.push(sizes[:10] + faults[:3] + [k for group in permissions for k in group[:2]] + unseen)
+    drain(case)
+
+    # a domain table that crosses a 2 MB boundary
+    case.new_version(Config(carry_base, True))
+    case.command("DTBASES", 0, carry_base)
+    case.configure(carry_base, True)
+    case.push(carry_keys)
     drain(case)
     case.command("COUNTERS")
     case.finish()

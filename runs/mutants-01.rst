@@ -90,3 +90,46 @@ Still surviving, with the reason found by tracing each one:
 - ``u_fill.finished`` with the drop branch inverted: a walk stops counting as live two cycles before
   its fill is written, so a miss in that gap may start a second walk; the interface allows that
   second walk, so the ports cannot tell.
+
+Fourth run
+----------
+
+Run mutants-02 (``runs/mutants-02.rst``) adds two cases to ``walks`` and three rule checks that
+only ``tb/run_bench.sh`` builds in. The same draw then gives:
+
+============ ======== ============ ==========
+Draw         Caught   Bar          Result
+============ ======== ============ ==========
+all          29 of 30 at least 85% 97%, passes
+control      17 of 20 at least 70% 85%, passes
+============ ======== ============ ==========
+
+Survivor 8 is now caught by ``test=walks,seed=2``. The reason given above for it was wrong: an
+entry lost from way 1 costs a host walk, and the AXI port shows those reads. The four that remain,
+and why the ports and registers cannot show them:
+
+- ``u_fill.done`` reset value (all 4). ``done`` is read only by the walk contexts, and it ends a
+  context only if that context is in its fill state. Every context leaves reset idle at the edge
+  that loads ``done``, and none can reach its fill state in the first cycle after reset, so the one
+  cycle of ``done`` acts on nothing. All twelve runs pass on a copy of the RTL with this change.
+- ``core_snap_start`` stuck at 1 for WALK_COUNT (control 94). The cfg side still loads the snapshot
+  only on a rising request, and it gets a walk count up to a few cfg cycles younger than the hit
+  and fault counts. The interface bounds a snapshot's age from above only, and the three counters are
+  read by separate accesses between which a new snapshot may arrive, so no sequence of reads tells
+  this apart. What is broken is the held-bus rule of the crossing, because in silicon the bus may
+  change while ``cfg_clk`` samples it. Simulation has no metastability, so only a check inside the
+  block sees it. The held-bus check of ``tb/ptw_tb_rules.sv`` fails on it.
+- ``state == S_S2`` in a context's window (control 98). The window rule is broken only during the
+  stage-2 lookup, which lasts about two cycles, and the acceptance of a descriptor cannot be placed
+  there from the ports. The window check of ``tb/ptw_tb_rules.sv`` fails on it in every run. A
+  port-level case would need a stale stage-2 hit returning at the edge that accepts a
+  guest-physical descriptor, and we have not tried to build one.
+- ``u_fill.finished`` with the drop branch inverted (control 110). The fill then reports done while
+  it is idle or reading its set, so the walk leaves its fill state about two cycles before the
+  write. The fill itself writes and drops as before. A miss on the page in that gap starts its own
+  walk instead of waiting, which the interface allows for a miss whose lookup read the set before
+  the write, and the answers are the same. A wait accepted in the gap may complete a few cycles
+  earlier, which no port shows either. The live-walk check of ``tb/ptw_tb_rules.sv`` fails on it.
+
+The sign-off command cannot count the three rule checks, because its bench must not reach inside
+``dut``. These three mutants therefore stay survivors in its figures.

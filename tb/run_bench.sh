@@ -2,16 +2,21 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BUILD_DIR:-build/bench}
+rtl=${RTL_DIR:-rtl}
 period=${PERIOD_NS:-1.25}
 mkdir -p "$out"
 
 # BUILD
-sources=(rtl/ptw_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/ptw_pkg.sv ] || sources+=("$file")
+sources=("$rtl/ptw_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/ptw_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tb/models/*.sv tb/ptw_tb_handshake.sv tb/ptw_tb_memory.sv tb/ptw_tb.sv)
+
+# The rule checks reach inside the block. They stay out of the bench that design.json names,
+# because the sign-off also runs that bench on flat netlists.
+sources+=(tb/ptw_tb_rules.sv)
 
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module ptw_tb \
     -Mdir "$out/obj" -o ptw_tb "${sources[@]}" > "$out/build.log" 2>&1; then

@@ -12,22 +12,24 @@ time, with the stalls and bypasses that *Interface of ptw* states and nothing el
 Models
 ------
 
-================= ===================================================================== ========== ===== ======
-Run               Size                                                                  States     Time  Memory
-================= ===================================================================== ========== ===== ======
-``ptw_msg``       3 IDs, 2 contexts, 2 IOVA pages in 2 sets of 1 way, 2 guest frames,   16,682,204 155 s 0.9 GB
-                  queue of 2, 1 page-table change
-``ptw_pipe``      2 IDs, 2 contexts, 2 sets of 2 ways, miss buffer 2, response queue 2, 1,767,428  21 s  0.1 GB
-                  queue of 2, 1 domain, 1 page-table change
-``ptw_pipe_rsp1`` as ``ptw_pipe`` with one response-queue slot                          756,260    8 s   40 MB
-================= ===================================================================== ========== ===== ======
+=================== ===================================================================== ========== ===== ======
+Run                 Size                                                                  States     Time  Memory
+=================== ===================================================================== ========== ===== ======
+``ptw_msg``         3 IDs, 2 contexts, 2 IOVA pages in 2 sets of 1 way, 2 guest frames,   16,682,204 155 s 0.9 GB
+                    queue of 2, 1 page-table change
+``ptw_pipe``        2 IDs, 2 contexts, 2 sets of 2 ways, miss buffer 2, response queue 2, 1,767,428  21 s  0.1 GB
+                    queue of 2, 1 domain, 1 page-table change
+``ptw_pipe_rsp1``   as ``ptw_pipe`` with one response-queue slot                          756,260    8 s   40 MB
+``ptw_msg_restart`` as ``ptw_msg`` with the late change, walks starting on the guest      18,291,750 184 s
+                    frame of host 4 KB pages
+=================== ===================================================================== ========== ===== ======
 
 Times are with four threads and vary by about 10% between runs. Each verifier takes about 15 s more to
-compile. ``make model`` runs the three and fails when rumur is missing, a run exceeds 300 s, or a model
-reports an error. ``make model-faults`` builds each broken variant below, expects it to stop on its own
-error, and fails on a variant that passes, times out or stops on another error. Output goes to
-``build/murphi/``, with one line per variant in ``faults.txt`` and each counterexample in
-``faults/NAME.trace``. Neither target runs in CI.
+compile. ``make model`` runs the first three, and ``make eco-model`` the fourth. Each fails when rumur
+is missing, a run exceeds 300 s, or a model reports an error. ``make model-faults`` builds each broken
+variant below, expects it to stop on its own error, and fails on a variant that passes, times out or
+stops on another error. Output goes to ``build/murphi/``, with one line per variant in ``faults.txt``
+and each counterexample in ``faults/NAME.trace``. Neither target runs in CI.
 
 The message model holds the page tables (domain entry, guest table content and its host page, host
 leaves of two guest 2 MB frames), the requests and the miss buffer per ID, the walk contexts with their
@@ -59,6 +61,7 @@ found as well.
 - *Order*: a wait completes only after older descriptors, older walks and older responses.
 - *Holder*: every outstanding request has exactly one holder, and no request is answered twice.
 - *Deadlock*: the block drains once the requester and software stop.
+- *ID*: no AXI ID has two reads outstanding (``ptw_msg_restart`` only).
 
 Each check fails on at least one broken variant, which is a switch in the model's constants.
 
@@ -84,6 +87,7 @@ Variant                           Broken rule                                   
 ``msg_park_wake``                 parked misses wake only when a walk fills                        Deadlock 12
 ``msg_merge_killed_deadlock``     ``msg_merge_killed`` with the holder check off                   Deadlock 9
 ``pipe_merge_answering_deadlock`` ``pipe_merge_answering`` with the holder check off               Deadlock 11
+``msg_restart_early``             a restarted walk reads its domain entry before its old read ends ID       6
 ================================= ================================================================ ======== =====
 
 The variants run on one thread, so the search is breadth-first and each trace is a shortest one. The
@@ -166,8 +170,10 @@ What the models leave out
 - In the pipeline model: 4 KB translations, domain and page descriptors only (no guest-physical
   ranges), no walk caches, and walks as a delay. The miss buffer has as many entries as there are
   IDs, so its credit never binds. Hit latency and throughput are not checked.
-- In both: configuration loads, resets, counters, AXI IDs and the read limit, descriptor types 4 to 15,
-  and the restart of a walk on a guest 2 MB leaf.
+- In both: configuration loads, resets, counters, the read limit and descriptor types 4 to 15. Only
+  ``ptw_msg_restart`` has the restart of a walk on a guest 2 MB leaf, and with it the AXI ID of each
+  context, checked by the invariant that no ID has two reads outstanding. Its software sends a domain
+  descriptor that changes nothing only while a walk restarts, to keep the run under 300 s.
 - The deadlock check finds states that cannot move on. It does not find a cycle that never drains.
 
 Counterexamples as testbench cases

@@ -11,6 +11,7 @@ include tb/bench.mk
 include flow/ir.mk
 include eco/eco.mk
 include eco/model.mk
+include flow/views.mk
 
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN))
 STAMP = $(PYTHON) flow/stamp.py

@@ -1,0 +1,216 @@
+Integration of ptw
+==================
+
+``ptw`` is one flat ASAP7 block of 264.87 x 177.12 um with 16 SRAM macros, clocked at 800 MHz, and
+the die team places four copies of it on the server IO die. This note gives what the die needs to
+place, supply, clock, time and test the block. Ports, registers and their behaviour are in
+*Interface of ptw*, and sizes and budgets are derived in *Specification of ptw*.
+
+``make handoff`` writes the views below from the flow's final layout into ``build/handoff/``, with a
+``MANIFEST`` of their sizes and SHA-256 digests. It runs the abstract and constraint checks first and
+stops if either fails. Every figure in this note was measured on the route-05 layout.
+
+==================================== ===========================================================
+File                                 Contents
+==================================== ===========================================================
+``ptw.lef``                          abstract: outline, 749 pins, obstructions on M1 to M7, M8
+                                     straps
+``ptw.gds``                          layout, with the SRAM macros as empty cells
+``ptw.v``                            final netlist without supply pins, for simulation and timing
+``ptw_pg.v``                         the same with VDD and VSS on every cell, for LVS
+``ptw_SS.lib``, ``ptw_FF.lib``       timing models of mode func at SS and FF
+``ptw_SS.spef``, ``ptw_FF.spef``     extracted parasitics of the routed layout
+``ptw_func.sdc``, ``ptw_shift.sdc``  stand-alone constraints of each mode
+``ptw_pins.txt``                     every signal pin with its edge, order, layer and position
+``ptw_clock_latency_*.txt``           clock latency at SS and FF
+==================================== ===========================================================
+
+Placement
+---------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower-left corner of the die. M1 to M7
+are blocked over the whole outline except the keep-out and a notch of two track pitches around each
+pin. M8 and M9 carry only power.
+
+The pins lie on the platform's M4 to M7 tracks as counted from the block's origin, so the die must
+place the block with its origin at a multiple of 0.192 um in x and y (the common pitch of M4 to M7). We tried the abstract in the open
+router at the origin of a small top with five nets to the west, south and north pins. At (19.2, 19.2)
+um all five routed without a violation, and at (20, 20) um the router found no access point on
+``axi_arvalid``. Only the orientation R0 was tried.
+
+Pins
+----
+
+The signal pins sit on three edges, spread in the order of their port lists, buses from bit 0 up.
+``ptw_pins.txt`` lists them from south to north on the west edge and from west to east on the
+other two.
+
+===== ===================================================================== ==== ====== ===================
+Edge  Ports                                                                 Pins Layers Span along the edge
+===== ===================================================================== ==== ====== ===================
+West  ``core_clk``, ``core_rst_n``, ``iotlb_*``                             155  M4, M6 y 2.27 to 85.74 um
+South ``axi_*``                                                             345  M5, M7 x 2.32 to 210.97 um
+North ``cfg_clk``, ``cfg_rst_n``, ``inv_*``, ``reg_*``, scan, ``test_mode`` 247  M5, M7 x 2.41 to 199.50 um
+East  none                                                                  0
+===== ===================================================================== ==== ====== ===================
+
+Clocks
+------
+
+``core_clk`` enters at the west edge as its lowest pin (M4, y = 2.268 um), and ``cfg_clk`` at the north
+edge as its westernmost pin (M5, x = 2.412 um). Each has its own tree inside the block. The latency
+below runs from the port to the clock pins, at an ideal edge on the port, with the 5% derates of the
+constraints (early for the least, late for the most). The mean is taken midway between early and
+late, as sign-off takes it for the port budgets. The registers leave out the macros and the clock
+gates.
+
+========== ========== ====== =========== ========== ========== ===========
+Corner     Clock      Sinks  Count       Least (ps) Mean (ps)  Most (ps)
+========== ========== ====== =========== ========== ========== ===========
+SS         core_clk   flops  10,829      263.0      316.8      370.6
+SS         core_clk   SRAMs  16          252.5      284.2      317.1
+SS         cfg_clk    flops  265         141.1      155.7      169.4
+FF         core_clk   flops  10,829      159.3      188.3      224.6
+FF         core_clk   SRAMs  16          159.2      180.4      205.1
+FF         cfg_clk    flops  265         85.1       93.0       101.9
+========== ========== ====== =========== ========== ========== ===========
+
+These come from the timing-model sessions of ``make views-lib`` on the extracted route-05 layout,
+mode func (``ptw_clock_latency_SS.txt`` and ``ptw_clock_latency_FF.txt``). A real edge at the port
+adds to them, about 15 ps at SS for a 40 ps transition. The timing models carry the tree's delay as
+clock-tree-path tables over the input transition, without derates, and at an ideal edge their values
+lie inside the ranges above.
+
+The port budgets count from the mean arrival at the block's registers. The die's tree must therefore
+bring ``core_clk`` to the port about 317 ps (SS) and 188 ps (FF) ahead of the die's own registers that
+talk to ``ptw``, and ``cfg_clk`` about 156 ps and 93 ps ahead.
+
+Supplies
+--------
+
+The supply pins are the M9 straps of VDD and VSS. They run north to south over the height of the
+core, and ``ptw.lef`` gives each of them. On route-05 each net has twelve straps, 1.6 um wide and
+21.6 um apart, VSS from x = 3.36 um and VDD from x = 6.56 um, between y = 2.151 and 174.969 um. The
+flow's grid now has straps of 1.92 um every 6 um for each rail, so the released layout differs here.
+M8 carries straps from east to west under them, which stand in the abstract as obstructions. The
+supply is nominally 0.7 V.
+
+Sign-off's static IR-drop run assumes bumps of each rail on a 50 um pitch over the block, the VSS
+bumps offset by half a pitch in x and in y, each fed as one point on the nearest M9 strap of its rail.
+In block coordinates the VDD bumps stand at x = 32.4 + 50 i, y = 13.56 + 50 j and the VSS bumps at
+x = 7.4 + 50 i, y = 38.56 + 50 j. The die must give that pitch or a finer one. The walk caches in the
+south-east corner draw the most current, and none of the assumed VDD bumps lands over the east column
+of macros (x 246 to 263 um).
+
+Keep-out
+--------
+
+The north-east corner, x 239.87 to 264.87 um and y 152.12 to 177.12 um, holds no cells, no rows and no
+shape on M1 to M7, and the abstract has no obstruction or pin there on those layers. It is kept for the
+die's thermal and voltage monitor. Supply straps on M8 and M9 cross it.
+
+Constraints and models
+----------------------
+
+``ptw_func.sdc`` and ``ptw_shift.sdc`` are made from ``constraints/ptw.sdc`` by ``flow/views_sdc.tcl``.
+They source no file, hold numbers for every budget, and set their mode's clocks and case analysis
+directly. Clocks are propagated, and each port budget names its reference register, the one whose
+clock arrival lies nearest the mean at SS and FF together.
+
+========== =========================================================== ===============================
+Clock      Reference register in func                                  in shift
+========== =========================================================== ===============================
+core_clk   ``u_walk.g_ctx[18].dom[12]$_DFF_P_/CLK``                      ``u_inv.head_dom[8]$_DFFE_PP_/CLK``
+cfg_clk    ``u_regs.cfg_hit_count[16]$_DFFE_PP_/CLK``                    the same
+========== =========================================================== ===============================
+
+Names of pins and registers need the instance's path in front of them at the die. ``make
+views-sdc-check`` reads each file into OpenSTA with ``ptw.v`` and requires that every object matches
+and that as many endpoints have a setup check and a hold check as under the source: 23,876 and 23,872
+in func, and 5,424 and 2,855 in shift.
+
+================= ===== ============= ==============
+Ports             Clock Input (ps)    Output (ps)
+================= ===== ============= ==============
+``iotlb_*``       core  450           500
+``axi_*``         core  650           650
+``inv_*``         core  550           550
+``reg_*``         cfg   4,000         4,000
+scan ports        both  40% of period 40% of period
+================= ===== ============= ==============
+
+The timing models are written in mode func, each corner in a session of its own, with that corner's
+extraction and from the func constraints without ``set_driving_cell``. Otherwise the clock port's
+driver would count into every arc. ``ptw_SS.lib`` is at 0.63 V and 100 C, ``ptw_FF.lib`` at 0.77 V and
+0 C. Their arcs hold the block's 5% derates and the 10% on the SRAMs' typical views, so a die that
+derates every cell counts these twice on the arcs of ``ptw``. Their clock-tree-path tables hold no
+derate. Exceptions with ``-to``, which inside the block are the clock crossings, are left out of the
+models, and that can make them tighter than the block. Their area is that of the cells and macros
+(23,640 um2), not of the outline.
+
+Both SPEF files come from the platform's one set of extraction rules and are the same. The flow itself
+writes one extraction without a corner, and sign-off writes its own for each corner in its run folder.
+
+Scan
+----
+
+Every flop except the synchronizer stages is a scan flop, in eight chains. Chains 0 to 6 hold
+``core_clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain crosses a clock. The ASAP7 scan flop
+has only an inverted output, so every flop inverts the chain, and a chain of odd length gives out the
+complement of what went in.
+
+===== ======== ===== ================= ================== ==================
+Chain Clock    Flops Input             Output             Output against input
+===== ======== ===== ================= ================== ==================
+0-5   core_clk 1,545 ``scan_in[0-5]``  ``scan_out[0-5]``  inverted
+6     core_clk 1,544 ``scan_in[6]``    ``scan_out[6]``    the same
+7     cfg_clk  256   ``scan_in[7]``    ``scan_out[7]``    the same
+===== ======== ===== ================= ================== ==================
+
+We traced the lengths in the final netlist of route-05, and ``make scan-check`` shifts a pattern
+through all eight chains (11,070 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
+clocks at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` takes both resets past their
+synchronizers, so the tester drives each reset directly and must hold both still while it shifts.
+
+Reset and configuration
+-----------------------
+
+In functional use ``scan_en`` and ``test_mode`` are tied low. The IOTLB requester, the memory behind
+the AXI port and the command unit are reset with ``core_rst_n``. Both resets are asynchronous and
+active low, either may be asserted alone, and each is released through its own synchronizer. The
+block is brought up as follows.
+
+#. Assert ``core_rst_n`` and ``cfg_rst_n`` with both clocks running, then release them.
+#. ``inv_ready`` rises within a few cycles. ``iotlb_req_ready`` stays low until the core has a
+   configuration.
+#. Write CTRL (0x000, EN in bit 0), DT_BASE_LO (0x004) and DT_BASE_HI (0x008). These writes only
+   stage the values.
+#. Write 1 to COMMIT (0x00C). The committed set goes to the core, which loads it and raises
+   ``iotlb_req_ready``.
+#. STATUS (0x010) reads BUSY = 0 once the core has acknowledged the set, and CORE_LOADED = 1 a few
+   ``cfg_clk`` cycles after the load.
+
+After a core reset alone the core asks for the committed set again and loads it without software, if
+a set has been committed since the last cfg reset. After a cfg reset alone the core keeps the
+configuration that it last loaded, the registers return to their reset values, and nothing reaches
+the core until software commits again.
+
+Known misses
+------------
+
+This list is completed at release.
+
+- Static IR drop: open.
+
+What was not run
+----------------
+
+- The views and every figure here come from route-05. They have not been built on the released layout.
+- ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v``. Sign-off's DRC and LVS ran on
+  route-03.
+- The timing models were not compared with flat timing of the block at a top, and there is no model of
+  mode shift and none at TT.
+- The abstract was tried in R0 only, with five routed nets, and not at a die.
+- The SRAM macros have no layout in the platform, so their cells in ``ptw.gds`` are empty.
+- The whole sign-off ran last on route-03. On route-05 it ran only for slack, electrical limits,
+  clocks and IR drop.

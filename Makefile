@@ -309,10 +309,15 @@ docs-check:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-function
 
-# The bench with its rule checks, on the RTL and on the mutant that they must catch.
+# The bench with its rule checks, on the RTL and on the mutant that they must catch; then the
+# late change's cases and bench runs on the patched copy, each with the bad input it must reject.
 bench-check:
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory bench-rules-bad
+	$(MAKE) --no-print-directory eco-cases-check
+	$(MAKE) --no-print-directory eco-cases-check-bad
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-bench-bad
 
 # CI
 # The function checks and the flow run side by side; each writes its own log.

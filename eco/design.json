@@ -63,13 +63,13 @@
       "+test=stress +seed=3",
       "+test=stress_b +seed=4",
       "+test=inval +seed=5",
-      "+test=inval +seed=6",
-      "+test=directed +seed=7",
-      "+test=directed +seed=10",
+      "+test=eco/directed +seed=7",
+      "+test=eco/directed +seed=10",
       "+test=reset_core +seed=8",
-      "+test=reset_core +seed=11",
       "+test=reset_cfg +seed=9",
-      "+test=sweep +seed=12"
+      "+test=sweep +seed=12",
+      "+test=eco/restart +seed=13",
+      "+test=eco/restart_meet +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

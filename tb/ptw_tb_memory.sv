@@ -169,6 +169,15 @@ module ptw_tb_memory (
     return beat_is_read && rvalid && !rready && rid == id;
   endfunction
 
+  // A read is outstanding until the edge that accepts its beat, and a read address accepted at that same
+  // edge was still sent beside it.
+  function automatic bit id_outstanding(input logic [4:0] id);
+    foreach (pending[i])
+      if (pending[i].id == id)
+        return 1'b1;
+    return beat_is_read && rvalid && rid == id;
+  endfunction
+
   function automatic int outstanding_now();
     return pending.size() + ((beat_is_read && rvalid && !rready) ? 1 : 0);
   endfunction
@@ -187,8 +196,9 @@ module ptw_tb_memory (
       fail($sformatf("arcache %b", arcache));
     if (arprot != 3'b011)
       fail($sformatf("arprot %b", arprot));
-    if (id_busy(arid))
-      fail($sformatf("second read on ID %0d while one is outstanding", arid));
+    if (id_outstanding(arid))
+      fail($sformatf("AXI ID rule broken: read of %h issued on ID %0d while an earlier read on that ID is still outstanding",
+                     araddr, arid));
     if (outstanding_now() >= 16)
       fail("more than 16 reads outstanding");
 

@@ -30,7 +30,7 @@ fi
 if [ $# -gt 0 ]; then
   runs=("$*")
 else
-  mapfile -t runs < tb/runs.txt
+  mapfile -t runs < "${RUN_LIST:-tb/runs.txt}"
 fi
 
 milliseconds() {
@@ -42,7 +42,9 @@ passed=0
 start=$(milliseconds)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+//g; s/ /,/g')
-  log="$out/$name.log"
+
+  # a test in a subfolder of tests/cases has a slash in its name
+  log="$out/$(echo "$name" | tr / -).log"
   begin=$(milliseconds)
   # shellcheck disable=SC2086
   "$out/obj/ptw_tb" $run +period_ns="$period" > "$log" 2>&1 || true

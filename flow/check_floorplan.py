@@ -198,8 +198,12 @@ def read_def(path):
                 if corners:
                     xs = [x / unit for x, _ in corners]
                     ys = [y / unit for _, y in corners]
-                    design.wires.append((layer, (min(xs) - width / 2, min(ys) - width / 2,
-                                                 max(xs) + width / 2, max(ys) + width / 2)))
+                    # A special wire ends at its last point, and a signal wire half its width beyond.
+                    end = width / 2 if section == "NETS" else 0.0
+                    across_x = width / 2 if min(xs) == max(xs) or section == "NETS" else end
+                    across_y = width / 2 if min(ys) == max(ys) or section == "NETS" else end
+                    design.wires.append((layer, (min(xs) - across_x, min(ys) - across_y,
+                                                 max(xs) + across_x, max(ys) + across_y)))
                     if via:
                         via_layers = design.vias.get(via.group(1)) or re.findall(r"(\d)", via.group(1))[:2]
                         for via_layer in via_layers:

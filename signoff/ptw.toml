@@ -39,6 +39,28 @@ sources.VSS = [
     ["M9", 155.40, 138.56], ["M9", 209.40, 138.56], ["M9", 257.40, 138.56],
 ]
 
+# HAND-OFF VIEWS
+# The committed views of the released layout, compared with those that make views writes.
+[[rebuilt]]
+committed = "views/ptw_*.lib"
+built = "$flow/views/ptw_[SF][SF].lib"
+
+[[rebuilt]]
+committed = "views/ptw.lef"
+built = "$flow/views/ptw.lef"
+
+[[rebuilt]]
+committed = "views/ptw_func.sdc"
+built = "$flow/views/ptw_func.sdc"
+
+[[rebuilt]]
+committed = "views/ptw_shift.sdc"
+built = "$flow/views/ptw_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ptw_pins.txt"
+built = "$flow/views/ptw_pins.txt"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

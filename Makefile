@@ -20,7 +20,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
+.PHONY: sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -276,6 +276,16 @@ xcheck-netlist-bad: $(CELL_MODELS)/cells.f
 	    $(PYTHON) flow/xcheck.py --simulate "$(SIMULATE_XCHECK_NETLIST)" --out build/xcheck/held \
 	    $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS) tests/xcheck/ptw_xcheck_tb.sv build/xcheck/held.v
 
+# The macros' clock pin slew at the slow corner against their own Liberty limit; the bad run
+# lowers the limit to 50 ps, which the walk caches exceed.
+sram-clock: $(FLOW_DIR)/7_final.odb
+	@$(LAYOUT) flow/sram_clock.tcl > $(FLOW_DIR)/sram_clock.log 2>&1; status=$$?; \
+	grep "PASS\|FAIL\|SRAM CLOCK\|rror" $(FLOW_DIR)/sram_clock.log; exit $$status
+
+sram-clock-bad: $(FLOW_DIR)/7_final.odb
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/sram_clock_bad.expect -- \
+	    env SRAM_CLOCK_LIMIT_PS=50 $(LAYOUT) flow/sram_clock.tcl
+
 vt-check:
 	$(PYTHON) flow/check_vt.py $(FLOW_DIR)/7_final.v --limit 35
 
@@ -343,9 +353,9 @@ ci:
 SIGNOFF_OUT ?= build/signoff/ptw
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final scan-check xcheck xcheck-netlist vt-check outline-check
+SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final scan-check xcheck xcheck-netlist vt-check outline-check views-check ir-split sram-clock
 
-signoff: gds pictures
+signoff: gds pictures views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for step in $(SIGNOFF_SCRIPTS); do \

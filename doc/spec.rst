@@ -277,10 +277,21 @@ Power grid
 - M1 and M2 carry the standard-cell rails.
 - Straps run on M5 (vertical), M6 (horizontal), M7 (vertical), M8 (horizontal) and M9 (vertical), so each
   strap layer crosses the one below it.
-- M8 and M9 carry only power. The M9 straps are the block's supply pins.
-- The SRAMs join the grid through M5 straps over their horizontal M4 power pins.
+
+===== ============= ================================= =====================================
+Layer Width         Pitch of a VDD and VSS pair       Note
+===== ============= ================================= =====================================
+M5    0.12 um       5.4 um, over the SRAMs 2.16 um    on the SRAMs' horizontal M4 supply bars
+M6    0.288 um      5.4 um
+M7    0.544 um      10.8 um
+M8    1.92 um       6 um, VDD and VSS 3 um apart      power only
+M9    1.92 um       6 um, VDD and VSS 3 um apart      power only, the block's supply pins
+===== ============= ================================= =====================================
+
+- M8 and M9 take the widest metal that the rule deck allows (2 um) at the spacing of wide metal (1 um),
+  since they carry no signals. Their offsets put a strap of each rail within 2 um of every assumed bump
+  centre (see IR drop below).
 - Rails and straps below M8 stop at the keep-out.
-- The M9 straps are spaced so that one passes under every assumed bump site (see IR drop below).
 
 Sizes and margins
 -----------------
@@ -371,24 +382,48 @@ back-pressure the translation unit sees.
 IR drop
 ~~~~~~~
 
-The die's bump map is not known. We assume VDD and VSS bumps each on a 50 um pitch over the block and
-feed the analysis at those points on M9, so the 3% limit covers the drop from bump to cell.
+The die's bump map is not known. We assume VDD and VSS bumps each on a 50 um pitch over the block, VSS
+offset by half a pitch in both directions, and feed the analysis at each bump's point on the nearest M9
+strap of its rail, so the 3% limit covers the drop from bump to cell. The feed is a square of the strap's
+width under that point, not the whole strap.
 
-============================================================== ==================
-Quantity                                                       Value
-============================================================== ==================
-macro power at full lookup rate, 8 x 5 mW + 8 x 2 mW           56 mW
-macro current at 0.7 V                                         80 mA
-over the 43,350 um2 core                                       1.3 W/mm2, 1.85 A/mm2
-splinter band, 40 mW over 197.8 x 84 = 16,600 um2              2.4 W/mm2, 3.4 A/mm2
-current of one 50 x 50 um bump site over the band              8.6 mA
-bumps of each net over the block, 5.1 x 3.4                    about 17
-allowed drop per rail, 3% of 0.7 V                             21 mV
-============================================================== ==================
+The sign-off counts each macro's power as the assumed figure added to its Liberty power on the workload
+run. A macro's clock pin draws 1.345 pJ at every edge, enabled or not, which at 800 MHz is 2.15 mW. The
+walk caches are read only while walks run, so each walk-cache macro is clocked through a clock gate
+enabled by its own chip enable. The splinter ways are read on every lookup and keep a free clock. Figures
+from the sign-off run signoff-02:
 
-Under each bump over the band the grid must deliver 8.6 mA with less than 21 mV, an effective resistance
-below about 2.4 ohm, before the standard cells' own current is added. Their power comes from the activity
-of the workload run.
+================================================================ ==================
+Quantity                                                         Value
+================================================================ ==================
+splinter way, 5 mW assumed + 2.29 mW Liberty, 8 of them          58.3 mW
+walk-cache macro, 2 mW assumed + 0.35 mW Liberty, 8 of them      18.8 mW
+standard cells                                                   5.0 mW
+block on the workload run                                        82.2 mW, 117 mA at 0.7 V
+walk-cache macro before its clock gate, 2 + 2.28 mW              4.28 mW (route-03)
+allowed drop per rail, 3% of 0.7 V                               21 mV
+================================================================ ==================
+
+The drop budget below follows the path from a bump to the worst pin. On route-03, with 1.6 um straps every
+21.6 um on M8 and M9 and free SRAM clocks, the worst VDD pin (``u_s2wc_ram[0]``, 66.7 mV) had 35.6 mV on
+15 um of M9 between its bump and the first M8 crossing, 7.8 mV on M8, 6.5 mV on M7, 11.2 mV on M6 and
+3.2 mV on the macro's own M4 bars. The vias took under 2 mV together, and the M1 and M2 rails under
+0.4 mV at a logic cell. The grid was designed to the budget from there.
+
+=================================== ======= ================================ ================================
+Part of the path                    Budget  Worst VDD pin, ``u_s2wc_ram[2]`` Worst VSS pin, ``u_s2wc_ram[0]``
+=================================== ======= ================================ ================================
+M9 and V8                           6 mV    4.1 mV                           2.9 mV
+M8 and V7                           6 mV    3.0 mV                           3.2 mV
+M5 to M7 with V4 to V6              5 mV    1.4 mV                           1.6 mV
+the macro's M4 bars                 2 mV    1.1 mV                           1.4 mV
+M1 to M3 rails and V1 to V3         1 mV    none (macro pin)                 none (macro pin)
+total                               20 mV   9.6 mV (1.37%)                   9.1 mV (1.30%)
+=================================== ======= ================================ ================================
+
+The split comes from ``make ir-split``, which walks the sign-off's current files from the pin to its bump
+and sums current times resistance by layer. At the worst logic cell south of the band the drop is 2.8 mV
+(VDD), 2.1 mV of it on M7.
 
 Number of walk contexts
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,8 @@ place, supply, clock, time and test the block. Ports, registers and their behavi
 
 ``make handoff`` writes the views below from the flow's final layout into ``build/handoff/``, with a
 ``MANIFEST`` of their sizes and SHA-256 digests. It runs the abstract and constraint checks first and
-stops if either fails. Every figure in this note was measured on the route-05 layout.
+stops if either fails. Every figure in this note was measured on the route-06 layout (commit 912c314)
+and its sign-off run signoff-02.
 
 ==================================== ===========================================================
 File                                 Contents
@@ -67,40 +68,40 @@ gates.
 ========== ========== ====== =========== ========== ========== ===========
 Corner     Clock      Sinks  Count       Least (ps) Mean (ps)  Most (ps)
 ========== ========== ====== =========== ========== ========== ===========
-SS         core_clk   flops  10,829      263.0      316.8      370.6
-SS         core_clk   SRAMs  16          252.5      284.2      317.1
-SS         cfg_clk    flops  265         141.1      155.7      169.4
-FF         core_clk   flops  10,829      159.3      188.3      224.6
-FF         core_clk   SRAMs  16          159.2      180.4      205.1
-FF         cfg_clk    flops  265         85.1       93.0       101.9
+SS         core_clk   flops  10,829      294.3      340.9      397.0
+SS         core_clk   SRAMs  16          277.0      310.6      344.2
+SS         cfg_clk    flops  265         134.4      147.4      160.6
+FF         core_clk   flops  10,829      169.7      202.4      237.0
+FF         core_clk   SRAMs  16          168.0      190.4      211.4
+FF         cfg_clk    flops  265         77.2       84.5       92.6
 ========== ========== ====== =========== ========== ========== ===========
 
-These come from the timing-model sessions of ``make views-lib`` on the extracted route-05 layout,
+These come from the timing-model sessions of ``make views-lib`` on the extracted route-06 layout,
 mode func (``ptw_clock_latency_SS.txt`` and ``ptw_clock_latency_FF.txt``). A real edge at the port
 adds to them, about 15 ps at SS for a 40 ps transition. The timing models carry the tree's delay as
 clock-tree-path tables over the input transition, without derates, and at an ideal edge their values
 lie inside the ranges above.
 
 The port budgets count from the mean arrival at the block's registers. The die's tree must therefore
-bring ``core_clk`` to the port about 317 ps (SS) and 188 ps (FF) ahead of the die's own registers that
-talk to ``ptw``, and ``cfg_clk`` about 156 ps and 93 ps ahead.
+bring ``core_clk`` to the port about 341 ps (SS) and 202 ps (FF) ahead of the die's own registers that
+talk to ``ptw``, and ``cfg_clk`` about 147 ps and 85 ps ahead.
 
 Supplies
 --------
 
 The supply pins are the M9 straps of VDD and VSS. They run north to south over the height of the
-core, and ``ptw.lef`` gives each of them. On route-05 each net has twelve straps, 1.6 um wide and
-21.6 um apart, VSS from x = 3.36 um and VDD from x = 6.56 um, between y = 2.151 and 174.969 um. The
-flow's grid now has straps of 1.92 um every 6 um for each rail, so the released layout differs here.
-M8 carries straps from east to west under them, which stand in the abstract as obstructions. The
-supply is nominally 0.7 V.
+core, and ``ptw.lef`` gives each of them. Each net has 43 straps, 1.92 um wide and 6 um apart, VSS
+centred from x = 5.4 um and VDD from x = 8.4 um, between y = 2.151 and 174.969 um. M8 carries straps
+of the same width and pitch from east to west under them, which stand in the abstract as
+obstructions. The supply is nominally 0.7 V.
 
 Sign-off's static IR-drop run assumes bumps of each rail on a 50 um pitch over the block, the VSS
 bumps offset by half a pitch in x and in y, each fed as one point on the nearest M9 strap of its rail.
 In block coordinates the VDD bumps stand at x = 32.4 + 50 i, y = 13.56 + 50 j and the VSS bumps at
-x = 7.4 + 50 i, y = 38.56 + 50 j. The die must give that pitch or a finer one. The walk caches in the
-south-east corner draw the most current, and none of the assumed VDD bumps lands over the east column
-of macros (x 246 to 263 um).
+x = 7.4 + 50 i, y = 38.56 + 50 j, and a strap of each rail passes within 2 um of every bump centre.
+The die must give that pitch or a finer one. On signoff-02 the worst drop was 1.37% (9.6 mV) on VDD
+and 1.30% on VSS, at the walk caches in the south-east corner, against the block's 3%. The die's own
+drop above M9 adds to it.
 
 Keep-out
 --------
@@ -126,8 +127,8 @@ cfg_clk    ``u_regs.cfg_hit_count[16]$_DFFE_PP_/CLK``                    the sam
 
 Names of pins and registers need the instance's path in front of them at the die. ``make
 views-sdc-check`` reads each file into OpenSTA with ``ptw.v`` and requires that every object matches
-and that as many endpoints have a setup check and a hold check as under the source: 23,876 and 23,872
-in func, and 5,424 and 2,855 in shift.
+and that as many endpoints have a setup check and a hold check as under the source: 23,884 and 23,880
+in func, and 5,440 and 2,871 in shift.
 
 ================= ===== ============= ==============
 Ports             Clock Input (ps)    Output (ps)
@@ -146,7 +147,7 @@ driver would count into every arc. ``ptw_SS.lib`` is at 0.63 V and 100 C, ``ptw_
 derates every cell counts these twice on the arcs of ``ptw``. Their clock-tree-path tables hold no
 derate. Exceptions with ``-to``, which inside the block are the clock crossings, are left out of the
 models, and that can make them tighter than the block. Their area is that of the cells and macros
-(23,640 um2), not of the outline.
+(23,554 um2), not of the outline.
 
 Both SPEF files come from the platform's one set of extraction rules and are the same. The flow itself
 writes one extraction without a corner, and sign-off writes its own for each corner in its run folder.
@@ -167,7 +168,7 @@ Chain Clock    Flops Input             Output             Output against input
 7     cfg_clk  256   ``scan_in[7]``    ``scan_out[7]``    the same
 ===== ======== ===== ================= ================== ==================
 
-We traced the lengths in the final netlist of route-05, and ``make scan-check`` shifts a pattern
+We traced the lengths in the final netlist of route-06, and ``make scan-check`` shifts a pattern
 through all eight chains (11,070 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
 clocks at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` takes both resets past their
 synchronizers, so the tester drives each reset directly and must hold both still while it shifts.
@@ -198,19 +199,20 @@ the core until software commits again.
 Known misses
 ------------
 
-This list is completed at release.
-
-- Static IR drop: open.
+- The late change is a separate build (``signoff/ptw-eco.toml``), laid out as an ECO on this layout.
+  Its status is in the README.
+- The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
+  is an estimate.
+- Both SPEF files are the same, because the platform has one set of extraction rules.
+- Hold at FF is met with 5.8 ps to spare. Flat timing at a top has read hold 4 to 6 ps worse than a
+  block alone on this kit, so the die should time ``ptw`` flat or keep that margin.
 
 What was not run
 ----------------
 
-- The views and every figure here come from route-05. They have not been built on the released layout.
-- ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v``. Sign-off's DRC and LVS ran on
-  route-03.
+- ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v`` beyond sign-off's own, which
+  ran on the same layout in signoff-02.
 - The timing models were not compared with flat timing of the block at a top, and there is no model of
   mode shift and none at TT.
 - The abstract was tried in R0 only, with five routed nets, and not at a die.
 - The SRAM macros have no layout in the platform, so their cells in ``ptw.gds`` are empty.
-- The whole sign-off ran last on route-03. On route-05 it ran only for slack, electrical limits,
-  clocks and IR drop.

@@ -193,13 +193,54 @@ R7       Three walks finish together (held final reads released at once) while a
 R8-R10   Layout findings. They are covered by the sign-off runs (IR drop, power grid, clocks and
          slack), not by the testbench.
 R11      Reset monitors on every core port and on ``reg_ack`` in the reset runs.
-R12      Belongs to the ECO and its own testbench case.
+R12      The late change's cases ``eco/restart`` and ``eco/restart_meet``, and the AXI ID rule of the
+         memory model (see Late change below).
 R13      The workload figures, with fills interleaved with hits in the mixed phase.
 R14      First case of ``walks``.
 ======== ============================================================================================
 
+Rule checks inside the block
+----------------------------
+
+``tb/ptw_tb_rules.sv`` binds three checks into the block: the guest-physical window of a context
+(open from the stage-2 lookup until the guest read returns, and for a finished translation until it
+answers), the held buses of the two crossings, and a finished walk that stays live until its fill
+ends. They run with ``tb/run_bench.sh`` only (``make bench-rules``), because the sign-off runs its
+bench on flat netlists too. ``make bench-rules-bad`` drops the stage-2 state from the window in a
+copy of the RTL, which the first check must catch. Both run in CI.
+
+Late change
+-----------
+
+The ECO build runs the bench on the patched copy that ``make eco-rtl`` writes, with the runs of
+``tb/eco_runs.txt`` (``make eco-bench``). Its cases come from ``model/gen_eco_cases.py`` with the
+model's late change on, in ``tests/cases/eco/``:
+
+- ``eco/directed``: the base directed case, in which five held walks now restart instead of
+  answering retry.
+- ``eco/restart``: random traffic with guest-physical descriptors, then held walks that meet a range
+  inside the 2 MB frame but outside the final page, a range on the final page (the restart wins over
+  the kill), a domain descriptor while the walk absorbs its read (the kill wins), and an error
+  response on the absorbed read (no fault is recorded).
+- ``eco/restart_meet``: a restart and a kill of a restarting walk in each of the 23 contexts; a walk
+  with a 4 KB guest leaf that a range elsewhere in its 2 MB frame must leave alone (its domain table
+  page is poisoned, so a restart fails the run); IOVA and guest-physical ranges while a walk absorbs
+  its read; waits accepted while a walk absorbs and while it walks again; a fault of the restarted walk.
+
+The memory model fails any read issued on an AXI ID whose earlier read is still outstanding, the edge
+that accepts its beat included. ``make eco-bench-bad`` lets a restarting walk stop absorbing at once,
+in a copy of the patched RTL, and the rule must catch it. The sign-off takes at most twelve runs, so
+``eco/design.json`` leaves out the second seeds of ``inval`` and ``reset_core``, which
+``tb/eco_runs.txt`` keeps.
+
 Not covered
 -----------
+
+- In the late change, a restart at the very edge where the walk's last read returns cannot be told
+  apart at the ports from a retry one edge later, which the interface also allows.
+- The interface counts a killed walk as ended for a wait from the edge that kills it, and the RTL
+  holds the wait until that walk's retry answer. The wait then completes later than it could, which
+  the interface allows, and the bench checks only that it does not complete early.
 
 - The acceptance edge of a descriptor cannot be seen at the ports, so the kill "in the cycle the
   invalidation is accepted" is checked only through its results: the retries that C2, R2, R5 and

@@ -60,6 +60,35 @@ The drop maps of signoff-02 are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` (``m
 tile reaches 21 mV. The budget by layer and the split of signoff-02 are in the Specification, section IR
 drop.
 
+Placement density
+-----------------
+
+The routed picture of route-03 showed the logic packed south of the band and east of centre, and a
+strip along the west edge, by the IOTLB pins, nearly empty. ``make density-map`` gives the standard-cell
+density by 20 um column (cell area over the free row area, fill and taps left out). The target
+density of global placement, 0.65, caused it: the cells need a third of the free rows, and the placer
+packed them to its target where the nets pulled hardest. At 0.45 the logic spreads over the south half:
+
+=============== ======================= =======================
+Column (um)     density 0.65 (trial)    density 0.45 (route-06)
+=============== ======================= =======================
+0 to 20         1.0%                    6.5%
+20 to 40        2.9%                    30.7%
+80 to 100       59.3%                   39.2%
+220 to 240      11.2%                   30.6%
+240 to 260      2.0%                    26.0%
+=============== ======================= =======================
+
+The response registers (``u_rsp``, 518 flops) moved from a mean x of 57 um to 28 um, next to the
+west pins, and the request intake (``u_intake``, 141 flops) from 78 to 65 um, as the Specification's
+floorplan places them. On two trials that differed only in density (with M7 straps at twice the
+final density), setup at the router went from +92.4 to +106.2 ps and hold from +7.3 to +0.5 ps.
+route-06 reads +67.0 and +3.2 ps, against +83.9 and +6.4 ps for the trial at 0.65 with the final grid;
+those two also differ in the size of the SRAM clock gates (ICGx1 there, which left the walk caches'
+clock 70 ps late), so the difference is not density alone. Sign-off read +88.3 ps setup and +5.8 ps
+hold on route-06. The IR drop did not change (1.37% on both), since the standard cells draw 5 mW of
+the 82 mW. The map is ``runs/density.png``.
+
 Not checked
 -----------
 

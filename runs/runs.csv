@@ -13,3 +13,4 @@ route-04,worktree,finish,44.8,0.0,5.5,0,0,10054.0
 route-05,worktree,finish,24.9,0.0,6.3,0,0,9880.5
 route-06,912c314,finish,67.0,0.0,3.2,0,0,9794.7
 signoff-02,912c314,signoff,88.3,0.0,5.8,0,0,9794.7
+signoff-03,481e7db,signoff,88.3,0.0,5.8,0,0,9794.7

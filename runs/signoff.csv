@@ -1,16 +1,16 @@
 name,figure,value
 ptw,bench_hit_latency_cycles,5
 ptw,bench_lookup_mps,800
-ptw,cell_area_um2,9896.85
+ptw,cell_area_um2,9794.7
 ptw,core_area_um2,45023
 ptw,die_area_um2,46913.8
 ptw,excepted_endpoints,7422
 ptw,exceptions,12
-ptw,hold_slack_ns,0.007215
+ptw,hold_slack_ns,0.00575
 ptw,max_delays_ns,11.25
 ptw,period_ns,1.25
-ptw,power_mw,97.8482
-ptw,setup_slack_ns,0.048173
-ptw,synth_cells,49766
-ptw,timed_endpoints,47756
-ptw,wire_length_um,737348
+ptw,power_mw,82.3181
+ptw,setup_slack_ns,0.088347
+ptw,synth_cells,49773
+ptw,timed_endpoints,47772
+ptw,wire_length_um,790404

@@ -10,39 +10,39 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 
 ## Targets and results
 
-Figures of the base design come from the whole sign-off run signoff-02 on the layout route-06, built
-by the scripts of commit 912c314 (runs/signoff-02.rst); a clean checkout rebuilds the same layout and
-views bit for bit.
+Figures of the base design come from the whole sign-off run signoff-03, which ended in SIGNOFF PASS on
+the layout route-06 that `make signoff` built from a clean checkout of commit 481e7db
+(runs/signoff-03.rst). Its figures equal those of signoff-02 on the same layout (runs/signoff-02.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lookup rate | 800 M/s | 800.0 M/s | sign-off `bench`, run `test=workload,seed=1` |
 | Hit latency without contention | 5 cycles | 5 cycles | sign-off `bench`, run `test=workload,seed=1` |
-| Cell count | about 50,000 (ceiling 100,000) | 49,773 synthesized at NUM_CONTEXTS = 23 | sign-off `size`, signoff-02 |
-| Setup, func, SS, extracted | no negative slack | +88.3 ps | sign-off `slack`, signoff-02 |
-| Hold, func, FF, extracted | no negative slack | +5.8 ps | sign-off `slack`, signoff-02 |
-| Setup and hold in mode shift | no negative slack | +5,100 ps setup at SS, +5.8 ps hold at FF | sign-off `slack`, signoff-02 |
-| Clock-pin slew at TT | 60 ps | 26.1 ps | sign-off `clocks`, signoff-02 |
+| Cell count | about 50,000 (ceiling 100,000) | 49,773 synthesized at NUM_CONTEXTS = 23 | sign-off `size`, signoff-03 |
+| Setup, func, SS, extracted | no negative slack | +88.3 ps | sign-off `slack`, signoff-03 |
+| Hold, func, FF, extracted | no negative slack | +5.8 ps | sign-off `slack`, signoff-03 |
+| Setup and hold in mode shift | no negative slack | +5,100 ps setup at SS, +5.8 ps hold at FF | sign-off `slack`, signoff-03 |
+| Clock-pin slew at TT | 60 ps | 26.1 ps | sign-off `clocks`, signoff-03 |
 | SRAM clock-pin slew at SS | 227 ps (the macros' Liberty) | 77.3 ps | `make sram-clock` on route-06 |
-| Slew, capacitance, fanout | Liberty's limits | worst slew 238.3 ps of 320 | sign-off `electrical`, signoff-02 |
-| Static IR drop | 3% per rail | VDD 1.37%, VSS 1.30% | sign-off `ir`, signoff-02 (runs/ir-02.rst) |
-| Power on the workload | none | 82.3 mW, 77.1 mW of it in the macros | sign-off `power`, signoff-02 |
+| Slew, capacitance, fanout | Liberty's limits | worst slew 238.3 ps of 320 | sign-off `electrical`, signoff-03 |
+| Static IR drop | 3% per rail | VDD 1.37%, VSS 1.30% | sign-off `ir`, signoff-03 (runs/ir-02.rst) |
+| Power on the workload | none | 82.3 mW, 77.1 mW of it in the macros | sign-off `power`, signoff-03 |
 | SLVT share | at most 35% of cells | 0.9% | `make vt-check` on route-06 |
 | Utilization | 52% | 52.2% at freeze (specification), 53.52% on route-06 | `make outline-check` on route-06 |
 | Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um (46,914 um2 goal met), 1.495:1 | sign-off `goals`, `flow/outline.tcl` |
-| DRC, LVS, crossings, equivalence | clean | pass | sign-off, signoff-02 |
-| Router markers, overflow | none | 0 and 0 | sign-off `routing`, signoff-02 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, signoff-02 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 85% (17 of 20) | sign-off `mutants`, signoff-02 (runs/mutants-02.rst) |
+| DRC, LVS, crossings, equivalence | clean | pass | sign-off, signoff-03 |
+| Router markers, overflow | none | 0 and 0 | sign-off `routing`, signoff-03 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, signoff-03 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 85% (17 of 20) | sign-off `mutants`, signoff-03 (runs/mutants-02.rst) |
 | Scan shift | every chain | 8 chains, 11,070 flops | `make scan-check` on route-06 |
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%), and the macros' power is the specification's assumed figure added to their
 Liberty power.
 
-signoff-02 ended in SIGNOFF FAIL on one check only, `record`: runs/signoff.csv still held the
-figures of the first sign-off, which the IR fix moved by design. It is renewed with `--record`,
-and the release run then compares against it (see Status).
+signoff-02 ended in SIGNOFF FAIL on one check only, `record`, because runs/signoff.csv still held
+the figures of the first sign-off, which the IR fix moved by design. signoff-03 renewed it with
+`--record`.
 
 ## RTL freeze
 
@@ -53,8 +53,8 @@ outline that 52% utilization gives at 3:2 is frozen in `flow/outline.tcl`: core 
 (4,825 sites by 640 rows), die 264.87 x 177.12 um, 46,914 um2. It never grows.
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range) is an ECO: a patch in
-`eco/` that `make eco-rtl` applies to a copy of `rtl/`, with its own sign-off configuration
-`signoff/ptw-eco.toml`.
+`eco/` that `make eco-rtl` applies to a copy of `rtl/`. Its layout is to be an ECO stage on the
+routed database, with a sign-off configuration of its own (see Status).
 
 ## Test command
 
@@ -77,7 +77,7 @@ Other targets:
 | `make finish`, `make gds` | the flow to the routed layout and its GDS, stage by stage, in `build/flow` |
 | `make signoff` | the layout, views, the whole sign-off and the project's own checks |
 | `make views`, `make handoff` | the hand-off views, and the hand-off folder with GDS, SPEF and a manifest |
-| `make eco-rtl`, `make eco`, `make signoff-eco` | the patched RTL, the ECO on the routed layout, and its sign-off |
+| `make eco-rtl`, `make eco-bench` | the late change's patched copy of the RTL, and the bench on it |
 | `make ir-split`, `make ir-maps` | the IR drop by layer and the drop maps, from the sign-off's IR files |
 | `make model`, `make eco-model`, `make model-faults` | Murphi models and their broken variants, outside CI |
 | `tb/run_bench.sh` | the bench in Verilator, every run of `tb/runs.txt` |
@@ -101,12 +101,32 @@ Other targets:
 | `model/` | Python reference model and case generators, Murphi models |
 | `tests/cases/` | generated test inputs and expected results, and the own checks' bad inputs |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | one Tcl script per layout stage, the ECO stage, the views, and the project's own checks |
-| `views/` | hand-off views of the released layout: LEF, timing models, SDC per mode, pin order |
+| `flow/` | one Tcl script per layout stage, the views, and the project's own checks |
+| `views/` | hand-off views of the signed-off layout: LEF, timing models, SDC per mode, pin order |
 | `tools/` | everything that names the tools |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures, drop and density maps |
 
 ## Status
 
-STATUS_PLACEHOLDER
+Closed: specification, interface and review table; Murphi models, the late change's included; RTL at
+full size; testbench with 12 runs and rule checks inside the block; coverage (100% of lines and
+branches) and mutants above their bars; the layout route-06 with setup and hold met in both modes,
+the IR drop at 1.37% and 1.30% of 3%, and every sign-off check passing; the hand-off views in
+`views/`, compared by the sign-off, with `doc/integration.rst`; the late change's specification,
+model, patch and bench (100% of lines and branches, 29 of 30 and 18 of 20 mutants on the patched
+RTL, runs/eco-bench-01.rst).
+
+The base design is signed off by run signoff-03 (runs/signoff-03.rst) on the layout that a clean
+checkout of commit 481e7db builds. The late change's ECO on the routed layout, its sign-off and the
+release run are not done, so there is no release yet.
+
+Open:
+- The ECO stage and `signoff/ptw-eco.toml` are not committed; the late change exists as RTL, cases
+  and bench only.
+- Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
+  ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
+  sign-off's mutant count does not see (runs/mutants-02.rst).
+- Hold at FF is met by 5.8 ps; 4,860 of the 7,110 hold buffers stand ahead of scan inputs, which a scan
+  order by clock leaf would remove.
+- The two SPEF views are the same, because the platform has one set of extraction rules.

@@ -26,6 +26,30 @@ File                                 Contents
 ``ptw_clock_latency_*.txt``           clock latency at SS and FF
 ==================================== ===========================================================
 
+The hand-off of route-06, as ``make handoff`` wrote it (the first 16
+hex digits of each digest; ``MANIFEST`` has them whole):
+
+============================ =========== ================================================================
+File                         Bytes       SHA-256
+============================ =========== ================================================================
+``ptw.gds``                  153,726,824 86a98a630dca3b52
+``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
+``ptw.v``                    9,254,169   49835cef789d0925
+``ptw_FF.lib``               1,646,990   6180edf9eb0e2af1
+``ptw_FF.spef``              118,005,521 70dfc162771ea400
+``ptw_SS.lib``               1,637,233   e6ce309449cc3aad
+``ptw_SS.spef``              118,005,521 70dfc162771ea400
+``ptw_clock_latency_FF.txt`` 319         f3619d78cb8fc5a1
+``ptw_clock_latency_SS.txt`` 319         084662f76c59b385
+``ptw_func.sdc``             7,930       9956782c33fd7a28
+``ptw_pg.v``                 11,405,439  2d789fad4176f02e
+``ptw_pins.txt``             56,100      f83a9f810af499b7
+``ptw_shift.sdc``            7,781       5a574d9e17e2c89b
+============================ =========== ================================================================
+
+The GDS holds the time at which it was written, so its digest changes with every build while its
+content does not. The two SPEF files are the same (see Constraints and models).
+
 Placement
 ---------
 

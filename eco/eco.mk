@@ -18,3 +18,79 @@ eco-rtl:
 	if [ $$status -ne 0 ] || echo "$$out" | grep -q "^Hunk"; then \
 	    rm -rf $(ECO_DIR)/rtl; echo "$(ECO_PATCH) does not apply cleanly to rtl/"; exit 1; \
 	fi
+
+# LAYOUT
+# The late change as a patch of the routed base: the ECO RTL synthesized into ECO_SYNTH_DIR,
+# the patch worked out against the base's netlists, then flow/eco.tcl on the base's final
+# database. The base enters by content and is never rebuilt from here, because its folder may
+# hold only the finished layout, or be read by another run.
+ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_SYNTH_DIR ?= $(ECO_FLOW_DIR)/synth
+ECO_DESIGN = eco/design.json
+ECO_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(ECO_DESIGN))
+ECO_BASE = $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def
+export ECO_FLOW_DIR
+
+.PHONY: eco-synth eco eco-gds eco-equivalence
+
+eco-synth: eco-rtl
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) FLOW_DIR=$(ECO_SYNTH_DIR) synth
+
+$(ECO_FLOW_DIR)/patch.stamp: FORCE
+	@$(STAMP) $@ $(ECO_BASE) $(ECO_SYNTH_DIR)/1_synth.v flow/eco_patch.py flow/settings.tcl
+
+$(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_FLOW_DIR)/patch.stamp
+	@echo "== eco patch"
+	@mkdir -p $(ECO_FLOW_DIR)
+	@$(PYTHON) flow/eco_patch.py $(FLOW_DIR)/1_synth.v $(ECO_SYNTH_DIR)/1_synth.v --final $(FLOW_DIR)/7_final.v \
+	    --def $(FLOW_DIR)/7_final.def --out $(ECO_FLOW_DIR) > $(ECO_FLOW_DIR)/eco_patch.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
+	@cat $(ECO_FLOW_DIR)/eco_patch.log
+
+$(ECO_FLOW_DIR)/eco.stamp: $(ECO_FLOW_DIR)/eco_patch.tcl FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/7_final.odb flow/eco.tcl $(LAYOUT_INPUTS)
+
+$(ECO_FLOW_DIR)/7_final.odb: $(ECO_FLOW_DIR)/eco.stamp
+	@echo "== eco"
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/eco.tcl > $(ECO_FLOW_DIR)/7_eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/7_eco.log; exit 1; }; \
+	echo "eco took $$(( $$(date +%s) - start )) s"
+	@grep "^ECO cells" $(ECO_FLOW_DIR)/7_eco.log
+	@if [ -s $(ECO_FLOW_DIR)/eco_route_drc.rpt ]; then echo "router markers left, see $(ECO_FLOW_DIR)/eco_route_drc.rpt"; \
+	    else echo "router markers: none"; fi
+	@cat $(ECO_FLOW_DIR)/7_eco_summary.txt
+
+$(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/7_final.v: $(ECO_FLOW_DIR)/7_final.odb
+
+eco: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_final.odb
+
+# GDS
+$(ECO_FLOW_DIR)/gds.stamp: $(ECO_FLOW_DIR)/7_final.odb FORCE
+	@$(STAMP) $@ $(ECO_FLOW_DIR)/7_final.def flow/merge_gds.py flow/settings.tcl
+
+$(ECO_FLOW_DIR)/7_final.gds: $(ECO_FLOW_DIR)/gds.stamp
+	@echo "== eco gds"
+	@$(PYTHON) flow/merge_gds.py $(ECO_FLOW_DIR)/7_final.def $@ > $(ECO_FLOW_DIR)/7_final_gds.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/7_final_gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW_DIR)/7_final_gds.log
+
+eco-gds: eco
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_final.gds
+
+# EQUIVALENCE
+# The patched netlist, with its clock trees, hold buffers and scan chains, against the ECO RTL,
+# guided by the stages of the ECO synthesis.
+$(ECO_FLOW_DIR)/equivalence_eco.stamp: $(ECO_FLOW_DIR)/7_final.odb FORCE
+	@$(STAMP) $@ $(ECO_FLOW_DIR)/7_final.v $(ECO_SYNTH_DIR)/stages $(ECO_RTL_FILES) $(EQUIVALENCE_INPUTS)
+
+$(ECO_FLOW_DIR)/equivalence_eco/proved: $(ECO_FLOW_DIR)/equivalence_eco.stamp
+	@echo "== equivalence of the patched netlist"
+	@rm -f $@
+	@$(EQUIVALENCE) --without scan_out $(ECO_FLOW_DIR)/7_final.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW_DIR)/equivalence_eco \
+	    $(ECO_RTL_FILES) > $(ECO_FLOW_DIR)/equivalence_eco.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/equivalence_eco.log; exit 1; }
+	@tail -1 $(ECO_FLOW_DIR)/equivalence_eco.log
+	@touch $@
+
+eco-equivalence: eco
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/equivalence_eco/proved

@@ -1,0 +1,286 @@
+source flow/settings.tcl
+source flow/common.tcl
+set flow_dir $::env(FLOW_DIR)
+set eco_dir $::env(ECO_FLOW_DIR)
+
+set_thread_count $layout_threads
+read_corner_views
+read_db $flow_dir/7_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# BASE
+# Place, size and pins of every cell and net of the base, for the counts at the end.
+remove_fillers
+set base_place {}
+set base_master {}
+foreach inst [$block getInsts] {
+    dict set base_place [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    dict set base_master [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set base_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set base_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# PATCH
+# The edits of flow/eco_patch.py: old cones out, new nets and cells in, spares freed from
+# their ties, then every pin on its new net.
+source $eco_dir/eco_patch.tcl
+set emptied {}
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend emptied [[$iterm getNet] getName]
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}
+
+foreach name $eco_nets {
+    odb::dbNet_create $block $name
+}
+
+foreach cell $eco_cells {
+    lassign $cell name master x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+foreach name $eco_spares {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend emptied [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+}
+
+foreach connection $eco_connections {
+    lassign $connection name pin net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "eco: no cell $name or no net $net_name in the database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend emptied [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Nets left without pins go, with their wires.
+foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+
+# HOLD
+# Placement and repair reach the new cells and the nets whose pins changed. Every other cell
+# and net is held, the used spares too, so that registers the patch does not feed keep their
+# timing and the spares keep their place in the strip.
+set free_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+        dict set free_nets $name 1
+    }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_master $name] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+
+# PLACEMENT
+# The cells of the base are LOCKED while the new ones are placed, repaired and legalized, and
+# then take their own status again: repairs shift unlocked neighbours to make room, even
+# under dont_touch. The placer spreads the new cells beside their loads at the placement
+# stage's density. At the centres of their pins alone they crowded the walk contexts, and
+# global routing overflowed.
+set eco_density 0.45
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_master [$inst getName]]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_placement -incremental -routability_driven -density $eco_density
+detailed_placement
+global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR
+set repair_options {}
+run_hook eco_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
+detailed_placement
+global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
+
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+check_placement -verbose
+
+# WIRES
+# Nets whose pins changed or moved lose their detailed wires and are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $base_place [$inst getName]]
+                || [dict get $base_place [$inst getName]] ne [concat [$inst getLocation] [$inst getOrient]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        incr rerouted
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $eco_dir/eco_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $eco_dir/eco_antennas.rpt
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $eco_dir/7_final_grid_$net.rpt
+}
+
+# CHECKPOINT
+write_db $eco_dir/7_final.odb
+write_def $eco_dir/7_final.def
+write_verilog -remove_cells $filler_cells $eco_dir/7_final.v
+
+# COUNTS
+# Against the base: cells added and removed by name, resized by master, moved by place or
+# orientation. Fillers count for none of them. eco_changes.txt names each one.
+set changes [open $eco_dir/eco_changes.txt w]
+set added 0
+set resized 0
+set moved 0
+set kept {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $base_master $name]} {
+        incr added
+        puts $changes "added $name [[$inst getMaster] getName]"
+        continue
+    }
+    dict set kept $name 1
+    if {[dict get $base_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        puts $changes "resized $name [dict get $base_master $name] [[$inst getMaster] getName]"
+    }
+    if {[dict get $base_place $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+        puts $changes "moved $name [dict get $base_place $name] [concat [$inst getLocation] [$inst getOrient]]"
+    }
+}
+set ties {}
+set cones {}
+foreach name [lsort -dictionary [dict keys $base_master]] {
+    if {![dict exists $kept $name]} {
+        puts $changes "removed $name [dict get $base_master $name]"
+        if {[string match spare_*_tie $name]} {
+            lappend ties $name
+        } else {
+            lappend cones $name
+        }
+    }
+}
+close $changes
+
+# The removed cells as the except list of the sign-off's frozen placement.
+proc except_lines {channel names} {
+    for {set index 0} {$index < [llength $names]} {incr index 8} {
+        puts $channel "    [join [lmap name [lrange $names $index [expr {$index + 7}]] { format {"%s"} $name }] {, }],"
+    }
+}
+set except [open $eco_dir/eco_except.toml w]
+puts $except "except = \["
+puts $except "    # Ties of the spares that take new gates: their inputs now come from the patch."
+except_lines $except $ties
+puts $except "    # Old cones of the changed registers, dead once the registers take their new inputs."
+except_lines $except $cones
+puts $except "\]"
+close $except
+set removed [expr {[dict size $base_master] - [dict size $kept]}]
+set spares_used [llength $eco_spares]
+puts "ECO cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted; spares used $spares_used"
+
+# REPORTS ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/7_final.spef
+read_spef $eco_dir/7_final.spef
+read_sdc $sdc_file
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance} > $eco_dir/7_final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $eco_dir/7_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > $eco_dir/7_final_limits.rpt
+write_summary $eco_dir/7_eco_summary.txt
+set summary [open $eco_dir/7_eco_summary.txt a]
+puts $summary "cells_added $added"
+puts $summary "cells_removed $removed"
+puts $summary "cells_resized $resized"
+puts $summary "cells_moved $moved"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "spares_used $spares_used"
+close $summary

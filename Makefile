@@ -20,7 +20,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
+.PHONY: signoff-eco sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -361,8 +361,20 @@ signoff: gds pictures views
 	for step in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The late change: the ECO on the base's final layout, its equivalence proof and its own
+# whole sign-off.
+SIGNOFF_ECO_OUT ?= build/signoff/ptw-eco
+
+signoff-eco: eco-gds
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
+	signoff run signoff/ptw-eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco: every step passed"
 
 # Timing, limits and clocks alone, for a look between layouts.
 signoff-quick: gds

@@ -1,13 +1,11 @@
 eco-01: the walk restart, patched into the routed layout
 ========================================================
 
-This is a development run on a copy of the base, not on a signed-off layout. The base is
-``build/flow`` as it stood at 20:51 (``7_final.def`` sha256 ``d40b37f6...``). Its own whole
-sign-off of 21:45 passed every check but ``record``, whose figures were not renewed, so its
-verdict is FAIL. We copied ``7_final.odb``, ``7_final.def``, ``7_final.v`` and ``1_synth.v``
-to ``build/eco-dev/base`` and built the patch into ``build/eco-dev/flow``::
-
-    make eco eco-gds eco-equivalence FLOW_DIR=build/eco-dev/base ECO_FLOW_DIR=build/eco-dev/flow
+The base is route-06, the layout that sign-off run signoff-03 passed: its ``7_final.def`` has the
+sha256 ``d40b37f6...`` in the work tree, in the clean checkout of signoff-03 and in the copy on which
+the stage was developed (``build/eco-dev/base``). ``make eco-gds`` then built the ECO from
+``build/flow`` into ``build/eco/flow``, and its final DEF equals the development copy's
+(``8c52fda9...``).
 
 The ECO RTL (``make eco-rtl``) was synthesized with the flow's own script into
 ``build/eco-dev/flow/synth``. It has 11,109 registers, 23 more than the base.
@@ -101,16 +99,42 @@ as it should, so placement covers the macros too::
 
 ``make eco-equivalence`` proved the patched netlist equal to the ECO RTL.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/ptw-eco.toml --record -j 6`` on ``build/eco/flow`` took 58 minutes::
+
+    SIGNOFF FAIL ptw-eco (not signed off): 29 passed; failed: rebuilt
+    ERROR rebuilt      0 of 1 items passed
+            error run: rebuilt.built: there is no file $flow/views/ptw_[SF][SF].lib
+
+Every check that judges the design passed: lock, size, structure, bench, design, coverage (100% of
+lines and branches), equiv, frozen, rtl, lvs, grid, placement, crossings, power, ir, gatesim,
+macros, electrical, parasitics, slack, corners, routing, drc, mutants (29 of 30, control 18 of 20),
+clocks, constrained, exceptions, sdc and goals (die area included); record wrote the figures of
+``ptw-eco`` to runs/signoff.csv. ``rebuilt`` failed on the configuration, not the layout: the tables
+of the base's views had been copied into ``ptw-eco.toml`` with a variable that it does not define,
+and the ECO build writes no views. The tables are removed, and the whole run has not been repeated.
+
+=================================== ============== ==============
+Figure, whole sign-off              base           eco-01
+=================================== ============== ==============
+Setup, func at SS                   +88.3 ps       +74.0 ps
+Hold, func at FF                    +5.8 ps        +5.9 ps
+Static IR drop, worst rail          1.37%          1.37%
+Power on the workload               82.3 mW        82.4 mW
+Wire length                         790,404 um     824,893 um
+Cell area                           9,794.7 um2    9,935.3 um2
+=================================== ============== ==============
+
+``make eco-equivalence`` proved the patched netlist of ``build/eco/flow`` equal to the ECO RTL.
+
 Not run
 -------
 
-- The whole sign-off of the ECO, including rtl, gatesim, structure, crossings, drc, lvs,
-  routing, power, ir and goals. The bench and the ECO cases on the ECO RTL were not run
-  here either.
-- The report and floorplan checks of the final stage. The scan shift (8 chains, 11,070
-  flops), the reset-unknown check, the SLVT share (2.1%) and the outline check did pass on
-  the ECO netlist and DEF, run by hand into ``build/eco-dev`` rather than through their make
-  targets, which write to shared folders.
-- The patch on the signed-off base. The frozen except list names the cells that this copy's
-  patch removes, so it must be taken anew from ``eco_except.toml`` once the patch runs on
-  another base.
+- The whole ECO sign-off again with the view tables removed, which would end the ``rebuilt`` error.
+- Views of the ECO build, and the release run (``--release``) of either configuration.
+- The report and floorplan checks of the final stage on the ECO. The scan shift (8 chains, 11,070
+  flops), the reset-unknown check, the SLVT share (2.1%) and the outline check did pass on the ECO
+  netlist and DEF of the development copy, run by hand rather than through their make targets.
+- The new restart flops are on no scan chain.

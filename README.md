@@ -53,8 +53,9 @@ outline that 52% utilization gives at 3:2 is frozen in `flow/outline.tcl`: core 
 (4,825 sites by 640 rows), die 264.87 x 177.12 um, 46,914 um2. It never grows.
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range) is an ECO: a patch in
-`eco/` that `make eco-rtl` applies to a copy of `rtl/`. Its layout is to be an ECO stage on the
-routed database, with a sign-off configuration of its own (see Status).
+`eco/` that `make eco-rtl` applies to a copy of `rtl/`. `make eco-gds` patches it into the routed
+base layout (`flow/eco.tcl`), and `signoff/ptw-eco.toml` is its own sign-off configuration, with a
+frozen table that keeps the base's placement, pins, pin order and outline (runs/eco-01.rst).
 
 ## Test command
 
@@ -78,6 +79,7 @@ Other targets:
 | `make signoff` | the layout, views, the whole sign-off and the project's own checks |
 | `make views`, `make handoff` | the hand-off views, and the hand-off folder with GDS, SPEF and a manifest |
 | `make eco-rtl`, `make eco-bench` | the late change's patched copy of the RTL, and the bench on it |
+| `make eco-gds`, `make signoff-eco` | the ECO on the routed base layout, and its proof and whole sign-off |
 | `make ir-split`, `make ir-maps` | the IR drop by layer and the drop maps, from the sign-off's IR files |
 | `make model`, `make eco-model`, `make model-faults` | Murphi models and their broken variants, outside CI |
 | `tb/run_bench.sh` | the bench in Verilator, every run of `tb/runs.txt` |
@@ -101,10 +103,10 @@ Other targets:
 | `model/` | Python reference model and case generators, Murphi models |
 | `tests/cases/` | generated test inputs and expected results, and the own checks' bad inputs |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | one Tcl script per layout stage, the views, and the project's own checks |
+| `flow/` | one Tcl script per layout stage, the ECO stage, the views, and the project's own checks |
 | `views/` | hand-off views of the signed-off layout: LEF, timing models, SDC per mode, pin order |
 | `tools/` | everything that names the tools |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the base and the ECO, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures, drop and density maps |
 
 ## Status
@@ -118,15 +120,22 @@ model, patch and bench (100% of lines and branches, 29 of 30 and 18 of 20 mutant
 RTL, runs/eco-bench-01.rst).
 
 The base design is signed off by run signoff-03 (runs/signoff-03.rst) on the layout that a clean
-checkout of commit 481e7db builds. The late change's ECO on the routed layout, its sign-off and the
-release run are not done, so there is no release yet.
+checkout of commit 481e7db builds. The late change is laid out as an ECO on that layout (eco-01:
+5,451 cells added, 3,753 removed, none moved; setup +74.0 ps, hold +5.9 ps, IR drop 1.37%). Its
+whole sign-off passed every check of the design but ended in SIGNOFF FAIL on `rebuilt`, a fault of
+its configuration that is now mended; the run has not been repeated, so the ECO is not signed off,
+and there is no release yet.
 
 Open:
-- The ECO stage and `signoff/ptw-eco.toml` are not committed; the late change exists as RTL, cases
-  and bench only.
+- The whole sign-off of `ptw-eco` again, then the release run of both configurations
+  (`--release`), runs/release-1.0.rst and the tag `v1.0`.
+- The ECO patch is large (3,876 logic cells), because the restart flop feeds the walk's finish
+  arbiter and with it the response and fill paths; none of its cells landed in the ECO strip, and
+  only 22 spare gates were used. Its restart flops are on no scan chain.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
   ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
   sign-off's mutant count does not see (runs/mutants-02.rst).
 - Hold at FF is met by 5.8 ps; 4,860 of the 7,110 hold buffers stand ahead of scan inputs, which a scan
   order by clock leaf would remove.
-- The two SPEF views are the same, because the platform has one set of extraction rules.
+- The two SPEF views are the same, because the platform has one set of extraction rules. The final
+  netlist is built by `make views`, not committed.

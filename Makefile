@@ -365,13 +365,14 @@ signoff: gds pictures views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The late change: the ECO on the base's final layout, its equivalence proof and its own
-# whole sign-off.
+# The late change: the ECO on the base's final layout, its views, its equivalence proof, the
+# checks of its views and its own whole sign-off.
 SIGNOFF_ECO_OUT ?= build/signoff/ptw-eco
 
-signoff-eco: eco-gds
+signoff-eco: eco-gds eco-views
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
+	$(MAKE) --no-print-directory eco-views-check || failed="$$failed eco-views-check"; \
 	signoff run signoff/ptw-eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: every step passed"

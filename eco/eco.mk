@@ -94,3 +94,23 @@ $(ECO_FLOW_DIR)/equivalence_eco/proved: $(ECO_FLOW_DIR)/equivalence_eco.stamp
 
 eco-equivalence: eco
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/equivalence_eco/proved
+
+# HAND-OFF VIEWS
+# The base's views (flow/views.mk), written from the ECO's final layout into ECO_VIEWS_DIR. The
+# sub-make takes the ECO's folder as its layout folder and points the ECO's own rules at a
+# folder that nothing uses, so that no two rules name one file there.
+ECO_VIEWS_DIR = $(ECO_FLOW_DIR)/views
+ECO_HANDOFF_DIR ?= build/handoff-eco
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+    ECO_FLOW_DIR=$(ECO_DIR)/unused HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+.PHONY: eco-views eco-views-check eco-handoff
+
+eco-views: eco-gds
+	@$(ECO_VIEW_MAKE) views
+
+eco-views-check: eco-views
+	@$(ECO_VIEW_MAKE) views-check
+
+eco-handoff: eco-gds
+	@$(ECO_VIEW_MAKE) handoff

@@ -233,6 +233,7 @@ ci-flow:
 # make signoff builds them first. The cell models are written in the build folder from the kit's.
 CELL_MODELS = build/cells
 SCAN_NETLIST ?= $(FLOW_DIR)/7_final.v
+SCAN_OUT ?= build/scan
 SCAN_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
 SCAN_CHECK = $(PYTHON) flow/scan_check.py --simulate "$(SIMULATE_SCAN)" --bench tests/scan/ptw_scan_tb.sv
 XCHECK_MODELS = tb/models/asap7_icg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tests/xcheck/ptw_xcheck_tb.sv
@@ -243,14 +244,14 @@ $(CELL_MODELS)/cells.f: flow/cell_models.py
 
 # A pattern through every chain, out after exactly the chain's traced length.
 scan-check: $(CELL_MODELS)/cells.f
-	$(SCAN_CHECK) $(SCAN_NETLIST) --out build/scan/check $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
+	$(SCAN_CHECK) $(SCAN_NETLIST) --out $(SCAN_OUT)/check $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
 
-# The scan check must fail on a copy with chain 3 cut halfway.
+# The scan check must fail on a copy with chain 3 cut halfway and one plain flop planted.
 scan-check-bad: $(CELL_MODELS)/cells.f
-	@mkdir -p build/scan
-	$(PYTHON) tests/cut_scan_chain.py $(SCAN_NETLIST) build/scan/cut.v
+	@mkdir -p $(SCAN_OUT)
+	$(PYTHON) tests/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_OUT)/cut.v
 	$(PYTHON) tests/expect_failure.py tests/cases/flow/scan_bad.expect -- \
-	    $(SCAN_CHECK) build/scan/cut.v --out build/scan/cut $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
+	    $(SCAN_CHECK) $(SCAN_OUT)/cut.v --out $(SCAN_OUT)/cut $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
 
 # No ready, valid or acknowledge output unknown in or after reset, in a four-state run of the RTL.
 xcheck:
@@ -366,13 +367,13 @@ signoff: gds pictures views
 	echo "signoff: every step passed"
 
 # The late change: the ECO on the base's final layout, its views, its equivalence proof, the
-# checks of its views and its own whole sign-off.
+# project's own checks on it and its own whole sign-off.
 SIGNOFF_ECO_OUT ?= build/signoff/ptw-eco
 
 signoff-eco: eco-gds eco-views
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-equivalence || failed="$$failed eco-equivalence"; \
-	$(MAKE) --no-print-directory eco-views-check || failed="$$failed eco-views-check"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	signoff run signoff/ptw-eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "signoff-eco: every step passed"

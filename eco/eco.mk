@@ -95,22 +95,32 @@ $(ECO_FLOW_DIR)/equivalence_eco/proved: $(ECO_FLOW_DIR)/equivalence_eco.stamp
 eco-equivalence: eco
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/equivalence_eco/proved
 
-# HAND-OFF VIEWS
-# The base's views (flow/views.mk), written from the ECO's final layout into ECO_VIEWS_DIR. The
-# sub-make takes the ECO's folder as its layout folder and points the ECO's own rules at a
-# folder that nothing uses, so that no two rules name one file there.
+# HAND-OFF VIEWS AND OWN CHECKS
+# The base's views (flow/views.mk) and own checks, on the ECO's final layout. The sub-make
+# takes the ECO's folder as its layout folder and points the ECO's own rules at a folder that
+# nothing uses, so that no two rules name one file there. The SRAM clock check is left out:
+# it reads the base's stage files, and the ECO leaves the macros' clock nets as they are.
 ECO_VIEWS_DIR = $(ECO_FLOW_DIR)/views
 ECO_HANDOFF_DIR ?= build/handoff-eco
-ECO_VIEW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-    ECO_FLOW_DIR=$(ECO_DIR)/unused HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+ECO_AS_BASE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+    ECO_FLOW_DIR=$(ECO_DIR)/unused HANDOFF_DIR=$(ECO_HANDOFF_DIR) SCAN_OUT=$(ECO_FLOW_DIR)/scan
+ECO_CHECKS = views-check scan-check xcheck-netlist vt-check outline-check
 
-.PHONY: eco-views eco-views-check eco-handoff
+.PHONY: eco-views eco-views-check eco-handoff eco-checks
 
 eco-views: eco-gds
-	@$(ECO_VIEW_MAKE) views
+	@$(ECO_AS_BASE) views
 
 eco-views-check: eco-views
-	@$(ECO_VIEW_MAKE) views-check
+	@$(ECO_AS_BASE) views-check
 
 eco-handoff: eco-gds
-	@$(ECO_VIEW_MAKE) handoff
+	@$(ECO_AS_BASE) handoff
+
+eco-checks: eco-views
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+	    $(ECO_AS_BASE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: every step passed"

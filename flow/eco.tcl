@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/scan.tcl
 set flow_dir $::env(FLOW_DIR)
 set eco_dir $::env(ECO_FLOW_DIR)
 
@@ -96,6 +97,92 @@ foreach name [lsort -unique $emptied] {
         odb::dbNet_destroy $net
     }
 }
+
+# SCAN
+# The design has full scan: each new flop takes its scan twin, as every flop of the base but
+# the synchronizer stages did, with SE on scan_en. It then joins the chain of the nearest base
+# scan flop on the same clock, just ahead of that flop: it takes that flop's scan input and
+# hands it its own output. No chain gets longer by more than the new flops near it, and no
+# chain changes clock.
+proc eco_scan_flop {inst x y} {
+    set block [ord::get_db_block]
+    set twin [scan_twin_master $inst]
+    if {$twin eq ""} {
+        error "eco: new flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+    }
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect [port_net scan_en]
+    $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $flop setPlacementStatus PLACED
+    return $flop
+}
+
+set new_flops {}
+foreach cell $eco_cells {
+    lassign $cell name master x y
+    set inst [$block findInst $name]
+    if {[string match DFF* $master]} {
+        lappend new_flops [eco_scan_flop $inst $x $y]
+    }
+}
+set new_names [lmap flop $new_flops { $flop getName }]
+set chain_flops {}
+foreach inst [scan_flops] {
+    if {[$inst getName] ni $new_names && [[$inst findITerm SI] getNet] ne "NULL"} {
+        lappend chain_flops $inst
+    }
+}
+set taken {}
+foreach flop $new_flops {
+    set clock [clock_source [$flop findITerm CLK]]
+    if {$clock eq ""} {
+        error "eco: new flop [$flop getName] has no clock port behind its clock pin"
+    }
+    lassign [$flop getLocation] x y
+    set by_distance {}
+    foreach inst $chain_flops {
+        lassign [$inst getLocation] other_x other_y
+        lappend by_distance [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
+    }
+    set next ""
+    foreach entry [lsort -integer -index 0 $by_distance] {
+        lassign $entry distance inst
+        if {![dict exists $taken [$inst getName]] && [clock_source [$inst findITerm CLK]] eq $clock} {
+            set next $inst
+            break
+        }
+    }
+    if {$next eq ""} {
+        error "eco: no chain flop on $clock for [$flop getName]"
+    }
+    dict set taken [$next getName] 1
+    set scan_input [$next findITerm SI]
+    set chain_net [$scan_input getNet]
+    $scan_input disconnect
+    [$flop findITerm SI] connect $chain_net
+    set output [$flop findITerm QN]
+    set output_net [$output getNet]
+    if {$output_net eq "NULL"} {
+        set output_net [odb::dbNet_create $block scan_link_[$flop getName]]
+        $output connect $output_net
+    }
+    $scan_input connect $output_net
+    puts "ECO scan [$flop getName] ([[$flop getMaster] getName], $clock) ahead of [$next getName],\
+        [format %.1f [microns $distance]] um away"
+}
+puts "ECO scan: [llength $new_flops] new flops on the chains"
 global_connect
 
 # HOLD

@@ -5,8 +5,9 @@
 
 Each chain is followed from scan_in[k] through buffers, inverters and scan inputs to
 scan_out[k], which gives its length and polarity. The simulation must then return every
-pattern bit at scan_out[k] exactly that many cycles after it entered. Any fault, and a
-simulation that cannot run, fails.
+pattern bit at scan_out[k] exactly that many cycles after it entered. Every scan flop but the
+spares must lie on a chain, and every flop but the synchronizer and reset-synchronizer stages
+must be a scan flop. Any fault, and a simulation that cannot run, fails.
 """
 
 import argparse
@@ -22,6 +23,8 @@ CHAINS = 8
 EXTRA_CYCLES = 256
 TIMEOUT_S = 300
 SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
+SCAN_EXEMPT = re.compile(r"sync_stage|reset_stage")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -190,6 +193,13 @@ def main():
     missing = scan_flops - on_chain
     if missing:
         findings.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    plain = sorted(name for name, (master, _) in instances.items()
+                   if PLAIN_FLOP.match(master) and not SCAN_EXEMPT.search(name))
+    exempt = sum(1 for name, (master, _) in instances.items()
+                 if PLAIN_FLOP.match(master) and SCAN_EXEMPT.search(name))
+    print(f"    {exempt} plain flops in synchronizer and reset-synchronizer stages")
+    if plain:
+        findings.append(f"{len(plain)} plain flops outside the synchronizers, such as {plain[0]}")
 
     # SHIFT
     run_simulation(args, lengths, findings)

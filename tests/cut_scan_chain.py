@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Writes a copy of a netlist in which one scan chain is cut halfway: that flop's scan input is tied low.
+The copy also holds one plain flop outside the synchronizers, which full scan forbids.
 
     cut_scan_chain.py NETLIST OUT [--chain K]
 """
@@ -30,6 +31,8 @@ def main():
     text, count = pattern.subn(r"\g<1>1'b0\g<3>", text, count=1)
     if count != 1:
         sys.exit(f"no scan input found on {victim}")
+    end = text.rindex("endmodule")
+    text = text[:end] + "  DFFHQNx1_ASAP7_75t_R planted_plain_flop (.CLK(core_clk), .D(1'b0));\n" + text[end:]
     pathlib.Path(args.out).write_text(text)
     print(f"chain {args.chain} cut at {victim}, flop {len(flops) // 2 + 1} of {len(flops)}")
 

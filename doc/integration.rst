@@ -145,8 +145,8 @@ clock arrival lies nearest the mean at SS and FF together.
 ========== =========================================================== ===============================
 Clock      Reference register in func                                  in shift
 ========== =========================================================== ===============================
-core_clk   ``u_walk.g_ctx[18].dom[12]$_DFF_P_/CLK``                      ``u_inv.head_dom[8]$_DFFE_PP_/CLK``
-cfg_clk    ``u_regs.cfg_hit_count[16]$_DFFE_PP_/CLK``                    the same
+core_clk   ``u_walk.g_ctx[14].gtable[20]$_DFFE_PP_/CLK``                 ``u_walk.g_ctx[2].pend$_DFF_P_/CLK``
+cfg_clk    ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK``                 the same
 ========== =========================================================== ===============================
 
 Names of pins and registers need the instance's path in front of them at the die. ``make
@@ -220,11 +220,53 @@ a set has been committed since the last cfg reset. After a cfg reset alone the c
 configuration that it last loaded, the registers return to their reset values, and nothing reaches
 the core until software commits again.
 
+The late change build
+---------------------
+
+The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
+laid out as an ECO on route-06, and release 1.0 hands off that build, eco-02. ``make eco-handoff``
+writes its views in the same form into ``build/handoff-eco/``. Its outline, pins, pin order,
+obstructions, supply straps and macros are those of route-06, and its ``ptw.lef`` and
+``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
+place but the 3,753 that the patch removes. The figures below were measured on eco-02 (commit
+db23421).
+
+============================ =========== ================================================================
+File                         Bytes       SHA-256
+============================ =========== ================================================================
+``ptw.gds``                  160,859,190 2786eaeb2b992d4d
+``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
+``ptw.v``                    9,507,834   08d6c89ccd2b08c9
+``ptw_FF.lib``               1,647,316   1a3f6c5f060ccd2a
+``ptw_FF.spef``              123,713,814 64bb87d91e42a794
+``ptw_SS.lib``               1,639,700   f502ba751e809da7
+``ptw_SS.spef``              123,713,814 64bb87d91e42a794
+``ptw_clock_latency_FF.txt`` 319         2668569bf25f3e04
+``ptw_clock_latency_SS.txt`` 319         a1697c9b0b69b57e
+``ptw_func.sdc``             7,930       791dc11b1f3d9140
+``ptw_pg.v``                 11,709,894  c2bdcd84e707d496
+``ptw_pins.txt``             56,100      f83a9f810af499b7
+``ptw_shift.sdc``            7,921       d29b49fe85fe78a0
+============================ =========== ================================================================
+
+What differs for the die:
+
+- The clock latency moves by under 4 ps. At SS ``core_clk`` reaches its 10,852 flops between 294.4
+  and 400.3 ps (mean 341.9), and at FF between 170.2 and 237.1 ps (mean 202.9). The SRAMs and
+  ``cfg_clk`` are within 1 ps of the base.
+- The constraint views name other reference registers: ``u_walk.g_ctx[14].htable[43]$_DFFE_PP_/CLK``
+  in func and ``u_walk.g_ctx[10].state[1]$_DFFE_PP_/CLK`` in shift for ``core_clk``, and
+  ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK`` for ``cfg_clk`` in both. The budgets are the same.
+- The 23 restart flops of the change are scan flops. Each stands in the chain just ahead of the
+  nearest base flop on its clock, so chains 0 to 6 hold 1,545, 1,551, 1,557, 1,550, 1,545, 1,545 and
+  1,544 flops (11,093 in all with chain 7). Chains 0, 1, 2, 4 and 5 invert, and 3, 6 and 7 do not.
+  ``make eco-checks`` shifts a pattern through all eight.
+
 Known misses
 ------------
 
-- The late change is a separate build (``signoff/ptw-eco.toml``), laid out as an ECO on this layout.
-  Its status is in the README.
+- The late change is a patch on this layout, so two builds exist. The die should take eco-02's
+  hand-off, whose status is in the README.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.

@@ -138,3 +138,6 @@ Not run
   flops), the reset-unknown check, the SLVT share (2.1%) and the outline check did pass on the ECO
   netlist and DEF of the development copy, run by hand rather than through their make targets.
 - The new restart flops are on no scan chain.
+
+The scan gap was closed by eco-02 (runs/eco-02.rst), whose whole sign-off, ``rebuilt`` included,
+passed.

@@ -78,6 +78,13 @@ Mutants, all and control            29/30, 17/20   29/30, 18/20   29/30, 18/20
 The base column is signoff-03 (runs/signoff-03.rst), and eco-01's is its whole run, which failed on
 ``rebuilt`` alone (runs/eco-01.rst).
 
+Placement in the ECO strip
+--------------------------
+
+On eco-02, 40 of the added cells stand in the rows of the ECO strip (y 82.32 to 90.96 um): 20 slew
+buffers, 14 setup buffers and 6 hold buffers of the stage's repair. None of the patch's own logic
+cells is there. The 22 spares that took new gates were already in the strip.
+
 Not run
 -------
 

@@ -18,3 +18,5 @@ eco-01,41d9309,eco,52.2,0.0,3.1,0,0,9935.3
 signoff-eco-01,worktree,signoff,74.0,0.0,5.9,0,0,9935.3
 eco-02,db23421,eco,54.9,0.0,3.1,0,0,9937.7
 signoff-eco-02,db23421,signoff,76.6,0.0,6.6,0,0,9937.7
+release-1.0-ptw,b8f2856,signoff,88.3,0.0,5.8,0,0,9794.7
+release-1.0-ptw-eco,b8f2856,signoff,76.6,0.0,6.6,0,0,9937.7

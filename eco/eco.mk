@@ -124,3 +124,22 @@ eco-checks: eco-views
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every step passed"
+
+# RECTIFICATION TRIAL
+# The late change at its rectification points (flow/eco_rectify.py), worked out against the
+# base's final netlist into ECO_RECTIFY_DIR. It writes the patch and its records only; the
+# ECO stage above does not read them yet (runs/eco-03-trial.rst).
+ECO_PROBE_DIR ?= $(ECO_DIR)/probe
+ECO_RECTIFY_DIR ?= $(ECO_DIR)/rectify
+
+.PHONY: eco-probe eco-rectify
+
+eco-probe:
+	@mkdir -p $(ECO_PROBE_DIR)
+	@$(PYTHON) flow/eco_probe.py rtl $(ECO_PROBE_DIR)
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_PROBE_DIR)/design.json FLOW_DIR=$(ECO_PROBE_DIR)/synth synth
+
+eco-rectify: eco-synth eco-probe
+	@mkdir -p $(ECO_RECTIFY_DIR)
+	@$(PYTHON) flow/eco_rectify.py --final $(FLOW_DIR)/7_final.v --def $(FLOW_DIR)/7_final.def \
+	    --probe $(ECO_PROBE_DIR)/synth/1_synth.v --eco $(ECO_SYNTH_DIR)/1_synth.v --out $(ECO_RECTIFY_DIR)

@@ -1,0 +1,1129 @@
+#!/usr/bin/env python3
+"""Works out the late change as a small patch of the routed base, at its rectification points.
+
+    eco_rectify.py --final FINAL.v --def FINAL.def --probe PROBE.v --eco ECO.v --out DIR
+
+The late change acts only inside each walk context of u_walk. For each context this script
+finds the nets of the base's final netlist that carry the signals the change reads, and the
+points where its change enters, and adds only the logic of the change there:
+
+- the restart flop and its next state, rst & (kill_here ? kill_gpa & guest_2mb : restart & pend);
+- the finish request, gated by ~restart at the output of the gate that drives it;
+- the keep mask of guest-physical bits [20:12], which also opens on guest_2mb;
+- the kill term, which also lets a restarting walk be killed by domain or IOVA range;
+- the hold term of killed, which the restart clears when its read has returned;
+- the restart arm of the state, which sends a restarting walk to S_TABLE;
+- the next state of final_page, cleared when the domain table entry returns.
+
+Signals are found by their function. PROBE.v is the frozen RTL with kept wires on these signals
+(flow/eco_probe.py), synthesized with the base's settings, so that each signal's function in
+terms of the registers, macros and ports is known. A net of the final netlist that has the same
+simulation signature, either way round, is taken when SAT sweeping proves it equal. A point of
+change is a pin in the cone of a changed register's input: the script tries, pin by pin, to
+put the pin's net through one gate with the change's term (x | a, x & a, x | ~a, x & ~a), and
+takes the pin nearest to the register at which the register input becomes the ECO netlist's
+while no other register, gate, macro or port changes. The whole patch is then proved equal to
+ECO.v (the ECO RTL synthesized afresh) at every input of a register, clock gate and macro and at
+every output port that it reaches, and at every one that ECO.v changes against the base.
+
+The new cells go into the ECO strip under the splinter band, each beside the x of its context's
+registers. Spares of the strip take the new gates of their function nearest to them, and the
+spare flops the restart flops of the contexts nearest to them; a spare's tie goes.
+
+DIR gets eco_patch.tcl (the edits, as lists that flow/eco.tcl applies), eco_points.txt (each
+signal and point found, per context), eco_cells.txt (each cell added, removed or used as a
+spare), eco_removed.toml (the removed cells, for the sign-off's frozen check) and the AIGs of
+the proofs.
+"""
+
+import argparse
+import math
+import pathlib
+import random
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import eco_patch as ep  # noqa: E402
+
+CONTEXTS = 23
+SIM_BITS = 4096
+CANDIDATES = 200
+SEARCH_DEPTH = 8
+SEARCH_PINS = 600
+SURVIVORS = 64
+SPARE_REACH = 20.0
+STRIP_HEIGHT = 8.64
+ROW = 1.08
+
+# Cells the patch is built of; x1 sizes, which the stage's repair may change.
+CELL = {
+    "INV": "INVx1_ASAP7_75t_R",
+    "AND2": "AND2x2_ASAP7_75t_R",
+    "OR2": "OR2x2_ASAP7_75t_R",
+    "NAND2": "NAND2xp5_ASAP7_75t_R",
+    "NOR2": "NOR2xp33_ASAP7_75t_R",
+}
+PINS = {"INV": ["A"], "AND2": ["A", "B"], "OR2": ["A", "B"], "NAND2": ["A", "B"], "NOR2": ["A", "B"]}
+OUTPUT = "Y"
+SPARE = re.compile(r"^spare_(invx2|nand2x1|nor2x1|aoi21x1|aoi22x1|sdfhx1)_\d+$")
+SPARE_KIND = {"invx2": "INV", "nand2x1": "NAND2", "nor2x1": "NOR2", "aoi21x1": "AOI21", "aoi22x1": "AOI22",
+              "sdfhx1": "FLOP"}
+
+
+class Fail(Exception):
+    pass
+
+
+# SIMULATION
+class Sim:
+    """Random values of every AIG variable, extended as the AIG grows."""
+
+    def __init__(self, aig, bits, seed):
+        self.aig = aig
+        self.mask = (1 << bits) - 1
+        values, _, _ = aig.simulate(bits, seed)
+        self.values = values
+        self.random = random.Random(seed + 1)
+        self.bits = bits
+
+    def sig(self, literal):
+        fanins = self.aig.fanins
+        values = self.values
+        for variable in range(len(values), len(fanins)):
+            fanin = fanins[variable]
+            if fanin is None:
+                values.append(self.random.getrandbits(self.bits))
+                continue
+            a, b = fanin
+            values.append((values[a >> 1] ^ (self.mask if a & 1 else 0)) & (values[b >> 1] ^ (self.mask if b & 1 else 0)))
+        return values[literal >> 1] ^ (self.mask if literal & 1 else 0)
+
+
+class Zeroed(ep.Logic):
+    """The ECO netlist's logic with the new registers at rest: their QN reads 1."""
+
+    def __init__(self, netlist, aig, functions, directions, resting):
+        self.resting = resting
+        super().__init__(netlist, aig, functions, directions)
+
+    def leaf(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver and driver[0] != "port":
+            key = self.netlist.endpoint_key(driver[0])
+            if key in self.resting:
+                return 1 if driver[1] == "QN" else 0
+        return super().leaf(net)
+
+
+# THE PATCH
+class Rectifier:
+    def __init__(self, args):
+        views = ep.settings()
+        ep.DIRECTIONS.update(ep.pin_directions(views["cell_lefs"] + views["macro_lefs"]))
+        self.dirs = ep.DIRECTIONS
+        self.final = ep.Netlist(args.final, self.dirs)
+        self.probe = ep.Netlist(args.probe, self.dirs)
+        self.eco = ep.Netlist(args.eco, self.dirs)
+        masters = {m for n in (self.final, self.probe, self.eco) for m, _ in n.insts.values()} | set(CELL.values())
+        self.functions = ep.cell_functions(views["slow_libs"], masters)
+        self.aig = ep.Aig()
+        self.fl = ep.Logic(self.final, self.aig, self.functions, self.dirs)
+        self.pl = ep.Logic(self.probe, self.aig, self.functions, self.dirs)
+        self.el = ep.Logic(self.eco, self.aig, self.functions, self.dirs)
+        self.final_points = self.final.endpoints()
+        self.eco_points = self.eco.endpoints()
+        self.new_keys = sorted(k for k in self.eco_points if k not in self.final_points)
+        self.el0 = Zeroed(self.eco, self.aig, self.functions, self.dirs, set(self.new_keys))
+        self.folder = pathlib.Path(args.out)
+        self.def_file = args.def_file
+        self.way_width = 16.72
+        self.positions = ep.def_positions(args.def_file)
+        self.sim = Sim(self.aig, SIM_BITS, 1)
+        self.overrides = {}      # (inst, pin) -> literal the pin now reads
+        self.cells = {}          # name -> [family, {pin: net}, literal of output, context, note]
+        self.nets = []
+        self.driver_moves = []   # (inst, pin, new net): a base driver that now drives a new net
+        self.load_moves = []     # (inst, pin, new net): a base pin that now reads a new net
+        self.literal_of = {}     # net -> literal, for new nets
+        self.points = []         # lines of eco_points.txt
+        self.count = 0
+        self.taken = set(self.final.insts) | set(self.final.driver) | set(self.final.loads)
+        self.proof_rounds = 0
+        self.index = None
+        self._cache = (-1, None, None)
+        self._version = 0
+
+    # helpers
+    def ins(self, netlist, inst):
+        master, pins = netlist.insts[inst]
+        return {p: n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"}
+
+    def outs(self, netlist, inst):
+        master, pins = netlist.insts[inst]
+        return {p: n for p, n in pins.items() if self.dirs[master].get(p) == "OUTPUT"}
+
+    def new_name(self, prefix):
+        while True:
+            self.count += 1
+            name = f"{prefix}_{self.count}"
+            if name not in self.taken:
+                self.taken.add(name)
+                return name
+
+    def prove(self, literals, name):
+        self.proof_rounds += 1
+        name = re.sub(r"[^\w]", "_", name)
+        return ep.proved_outputs(self.aig, literals, self.folder, f"{name}_{self.proof_rounds}")
+
+    def lit(self, net):
+        """A net's literal with the patch so far."""
+        if net in self.literal_of:
+            return self.literal_of[net]
+        if not self.overrides:
+            return self.fl.literal[net]
+        key = self._version
+        if self._cache[0] != key:
+            self._cache = (key, self.affected(self.overrides), {})
+        return self.relit(net, self.overrides, self._cache[1], self._cache[2])
+
+    # FINDING NETS BY FUNCTION
+    def usable(self, net):
+        driver = self.final.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        kind = self.final.kind(driver[0])
+        if kind not in ("logic", "register"):
+            return False
+        if driver[0].startswith("spare_"):
+            return False
+        for load, pin in self.final.loads.get(net, []):
+            if pin in ("CLK", "clk"):
+                return False
+        return True
+
+    def build_index(self):
+        self.index = defaultdict(list)
+        for net, literal in self.fl.literal.items():
+            if literal in (0, 1) or not self.usable(net):
+                continue
+            signature = self.sim.sig(literal)
+            self.index[signature].append(net)
+
+    def find(self, requests, name):
+        """Final nets for the literals requested: {key: literal} -> {key: (net, inverted)}."""
+        if self.index is None:
+            self.build_index()
+        pairs = []
+        result = {}
+        for key, literal in requests.items():
+            signature = self.sim.sig(literal)
+            options = [(net, False) for net in self.index.get(signature, [])]
+            options += [(net, True) for net in self.index.get(signature ^ self.sim.mask, [])]
+            options.sort(key=lambda item: self.preference(item[0], item[1]))
+            for net, inverted in options[:CANDIDATES]:
+                if self.fl.literal[net] ^ (1 if inverted else 0) == literal:
+                    result.setdefault(key, (net, inverted))
+                else:
+                    pairs.append((key, net, inverted, self.aig.xor(literal, self.fl.literal[net] ^ (1 if inverted else 0))))
+        proved = self.prove([p[3] for p in pairs], name)
+        for index, (key, net, inverted, _) in enumerate(pairs):
+            if index in proved and key not in result:
+                result[key] = (net, inverted)
+        return result
+
+    def preference(self, net, inverted):
+        """Nets straight from their register or gate first, then those behind buffers; true polarity first."""
+        master = self.final.insts[self.final.driver[net][0]][0]
+        fam = ep.family(master)
+        return (1 if ep.BUFFER.match(fam) or fam == "INV" else 0, 1 if inverted else 0, net)
+
+    # RECOMPUTING A CONE WITH PINS OVERRIDDEN
+    def affected(self, overrides):
+        gates = set()
+        queue = [inst for inst, _ in overrides]
+        while queue:
+            inst = queue.pop()
+            if inst in gates or inst not in self.final.insts or self.final.kind(inst) != "logic":
+                continue
+            gates.add(inst)
+            for out in self.outs(self.final, inst).values():
+                for load, _ in self.final.loads.get(out, []):
+                    queue.append(load)
+        return gates
+
+    def relit(self, net, overrides, gates, memo):
+        """The literal of a final net with some pins reading other literals."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.final.driver.get(current)
+            if driver is None or driver[0] == "port" or driver[0] not in gates:
+                memo[current] = self.literal_of.get(current, self.fl.literal.get(current))
+                stack.pop()
+                continue
+            inst, pin = driver
+            inputs = self.ins(self.final, inst)
+            pending = [s for p, s in inputs.items() if (inst, p) not in overrides and s not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            values = {p: overrides[(inst, p)] if (inst, p) in overrides else memo[s] for p, s in inputs.items()}
+            master = self.final.insts[inst][0]
+            memo[current] = self.aig.evaluate(self.functions[master][pin], values)
+            stack.pop()
+        return memo[net]
+
+    def pin_literal(self, inst, pin, overrides, gates, memo):
+        if (inst, pin) in overrides:
+            return overrides[(inst, pin)]
+        return self.relit(self.final.insts[inst][1][pin], overrides, gates, memo)
+
+    def endpoints_reached(self, gates, extra):
+        """Endpoint pins and output ports behind the gates or the pins."""
+        found = set(extra)
+        for inst in gates:
+            for out in self.outs(self.final, inst).values():
+                if out in self.final.outputs:
+                    found.add(("port", out))
+                for load, pin in self.final.loads.get(out, []):
+                    if self.final.kind(load) in ("register", "gate", "macro"):
+                        found.add((load, pin))
+        return found
+
+    def target(self, inst, pin, logic):
+        """The ECO netlist's literal at a final endpoint pin, or None if that pin has none there."""
+        if inst == "port":
+            return logic.literal.get(pin)
+        key = self.final.endpoint_key(inst)
+        eco_name = self.eco_points.get(key)
+        if eco_name is None:
+            return None
+        net = self.eco.insts[eco_name][1].get(pin)
+        return None if net is None else logic.of(net)
+
+    def current(self, inst, pin, overrides=None):
+        overrides = self.overrides if overrides is None else overrides
+        gates = self.affected(overrides)
+        if inst == "port":
+            return self.relit(pin, overrides, gates, {})
+        return self.pin_literal(inst, pin, overrides, gates, {})
+
+    # SEARCH FOR A POINT OF CHANGE
+    def cone_pins(self, inst, pin):
+        """Pins in the fan-in cone of an endpoint pin, nearest first, with their depth."""
+        result = [(0, inst, pin)]
+        seen = {self.final.insts[inst][1][pin]}
+        level = [self.final.insts[inst][1][pin]]
+        for depth in range(1, SEARCH_DEPTH + 1):
+            following = []
+            for net in level:
+                driver = self.final.driver.get(net)
+                if driver is None or driver[0] == "port" or self.final.kind(driver[0]) != "logic":
+                    continue
+                for p, source in self.ins(self.final, driver[0]).items():
+                    result.append((depth, driver[0], p))
+                    if source not in seen:
+                        seen.add(source)
+                        following.append(source)
+            level = following
+            if len(result) > SEARCH_PINS:
+                break
+        return result[:SEARCH_PINS]
+
+    def search(self, context, what, endpoint, goal, term, forms, fixed, care=1, passes=(False, True)):
+        """The nearest pin of the endpoint's cone where one gate with the term makes the endpoint
+        reach its goal literal, with no endpoint outside `fixed` changing. Where none does, the
+        gate that drives such a pin is copied for that pin alone, with the term at one of its
+        inputs. Returns depth, pin, form, literal and the copied gate's input (or None)."""
+        for cloning in passes:
+            found = self.search_pass(context, what, endpoint, goal, term, forms, fixed, care, cloning)
+            if found:
+                return found
+        raise Fail(f"context {context}: no point of change found for {what} at {endpoint[0]}/{endpoint[1]}")
+
+    def search_pass(self, context, what, endpoint, goal, term, forms, fixed, care, cloning):
+        inst, pin = endpoint
+        care_sig = self.sim.sig(care)
+        goal_sig = self.sim.sig(goal) & care_sig
+        survivors = []
+        before = {}
+        base_gates = self.affected(self.overrides)
+        base_memo = {}
+        for depth, g, p in self.cone_pins(inst, pin):
+            logic_gate = g in self.final.insts and self.final.kind(g) == "logic"
+            own_gates = self.affected({(g, p): 0}) if logic_gate else set()
+            options = []
+            if not cloning:
+                x = self.pin_literal(g, p, self.overrides, base_gates, base_memo)
+                for form in forms:
+                    a = term ^ (1 if form[1] else 0)
+                    options.append((form, None, self.aig.conj(x, a) if form[0] == "and" else self.aig.disj(x, a)))
+            else:
+                driver = self.final.driver.get(self.final.insts[g][1][p])
+                if (g, p) in self.overrides or driver is None or driver[0] == "port" or self.final.kind(driver[0]) != "logic":
+                    continue
+                h, out_pin = driver
+                master = self.final.insts[h][0]
+                inputs = {q: self.pin_literal(h, q, self.overrides, base_gates, base_memo) for q in self.ins(self.final, h)}
+                for q in inputs:
+                    for form in forms:
+                        a = term ^ (1 if form[1] else 0)
+                        values = dict(inputs)
+                        values[q] = self.aig.conj(inputs[q], a) if form[0] == "and" else self.aig.disj(inputs[q], a)
+                        options.append((form, (h, q), self.aig.evaluate(self.functions[master][out_pin], values)))
+            for form, clone, new in options:
+                trial = dict(self.overrides)
+                trial[(g, p)] = new
+                gates = base_gates | own_gates
+                memo = {}
+                value = self.pin_literal(inst, pin, trial, gates, memo)
+                if self.sim.sig(value) & care_sig != goal_sig:
+                    continue
+                # No other endpoint may change.
+                reached = self.endpoints_reached(own_gates, []) if logic_gate else {(g, p)}
+                ok = True
+                others = []
+                for e_inst, e_pin in reached:
+                    if (e_inst, e_pin) == (inst, pin) or (e_inst, e_pin) in fixed:
+                        continue
+                    if (e_inst, e_pin) not in before:
+                        before[(e_inst, e_pin)] = (self.relit(e_pin, self.overrides, base_gates, base_memo) if e_inst == "port"
+                                                   else self.pin_literal(e_inst, e_pin, self.overrides, base_gates, base_memo))
+                    after = (self.relit(e_pin, trial, gates, memo) if e_inst == "port"
+                             else self.pin_literal(e_inst, e_pin, trial, gates, memo))
+                    if self.sim.sig(after) != self.sim.sig(before[(e_inst, e_pin)]):
+                        ok = False
+                        break
+                    if after != before[(e_inst, e_pin)]:
+                        others.append(self.aig.xor(after, before[(e_inst, e_pin)]))
+                if ok:
+                    survivors.append((depth, g, p, form, new, clone, self.aig.conj(care, self.aig.xor(value, goal)), others))
+            if len(survivors) >= SURVIVORS:
+                break
+        literals = []
+        spans = []
+        for entry in survivors:
+            spans.append(range(len(literals), len(literals) + 1 + len(entry[7])))
+            literals.extend([entry[6]] + entry[7])
+        proved = self.prove(literals, f"point_{context}_{what}") if literals else set()
+        for entry, span in zip(survivors, spans):
+            if all(index in proved for index in span):
+                return entry[:6]
+        return None
+
+    def search_net(self, context, what, endpoint, goal, net, term, form):
+        """Pins of the endpoint's cone that read a given net, gate by gate: the smallest set of
+        gates (up to three) whose pins on the net, read through one new gate with the term,
+        make the endpoint reach its goal with no other endpoint changing. Returns the pins."""
+        import itertools
+        inst, pin = endpoint
+        cone = {(g, p) for _, g, p in self.cone_pins(inst, pin)}
+        units = defaultdict(list)
+        for g, p in cone:
+            if g in self.final.insts and self.final.insts[g][1].get(p) == net and (g, p) not in self.overrides:
+                units[g].append((g, p))
+        keys = sorted(units)
+        x = self.lit(net)
+        new = self.aig.conj(x, term ^ (1 if form[1] else 0)) if form[0] == "and" else self.aig.disj(x, term ^ (1 if form[1] else 0))
+        goal_sig = self.sim.sig(goal)
+        base_gates = self.affected(self.overrides)
+        base_memo = {}
+        survivors = []
+        for size in (1, 2, 3):
+            for group in itertools.combinations(keys, size):
+                pins = [pin_ for key in group for pin_ in units[key]]
+                trial = dict(self.overrides)
+                for item in pins:
+                    trial[item] = new
+                own = self.affected({item: 0 for item in pins})
+                gates = base_gates | own
+                memo = {}
+                value = self.pin_literal(inst, pin, trial, gates, memo)
+                if self.sim.sig(value) != goal_sig:
+                    continue
+                others = []
+                ok = True
+                for e_inst, e_pin in self.endpoints_reached(own, []):
+                    if (e_inst, e_pin) == (inst, pin):
+                        continue
+                    before = (self.relit(e_pin, self.overrides, base_gates, base_memo) if e_inst == "port"
+                              else self.pin_literal(e_inst, e_pin, self.overrides, base_gates, base_memo))
+                    after = (self.relit(e_pin, trial, gates, memo) if e_inst == "port"
+                             else self.pin_literal(e_inst, e_pin, trial, gates, memo))
+                    if self.sim.sig(after) != self.sim.sig(before):
+                        ok = False
+                        break
+                    if after != before:
+                        others.append(self.aig.xor(after, before))
+                if ok:
+                    survivors.append((pins, self.aig.xor(value, goal), others))
+        literals = []
+        spans = []
+        for pins, miter, others in survivors[:SURVIVORS]:
+            spans.append(range(len(literals), len(literals) + 1 + len(others)))
+            literals.extend([miter] + others)
+        proved = self.prove(literals, f"pins_{context}_{what}") if literals else set()
+        for (pins, miter, others), span in zip(survivors, spans):
+            if all(index in proved for index in span):
+                return pins
+        raise Fail(f"context {context}: no pins on {net} found for {what} ({len(survivors)} candidates by simulation)")
+
+    # NEW GATES
+    def gate(self, family, inputs, context, note):
+        """A new gate on nets (each given as a net name); returns its output net."""
+        name = self.new_name(f"eco_c{context}")
+        out = self.new_name(f"eco_c{context}_n")
+        self.nets.append(out)
+        pins = dict(zip(PINS[family], inputs))
+        pins[OUTPUT] = out
+        values = {p: self.lit(n) for p, n in zip(PINS[family], inputs)}
+        literal = self.aig.evaluate(self.functions[CELL[family]][OUTPUT], values)
+        self.literal_of[out] = literal
+        self.cells[name] = [family, pins, literal, context, note]
+        return out
+
+    def signal(self, operand, want_true, context, note):
+        """A net carrying an operand (net, inverted) in the polarity wanted."""
+        net, inverted = operand
+        if inverted == (not want_true):
+            return net
+        if inverted and not want_true:
+            return net
+        return self.gate("INV", [net], context, f"inverse of {note}")
+
+    def realize(self, expression, context, note):
+        """A net for an expression of operands: ('op', net, inverted), ('and'|'or', a, b), ('not', a)."""
+        net, inverted = self.realize_polar(expression, context, note)
+        if inverted:
+            return self.gate("INV", [net], context, note)
+        return net
+
+    def realize_polar(self, expression, context, note):
+        kind = expression[0]
+        if kind == "op":
+            return expression[1], expression[2]
+        if kind == "not":
+            net, inverted = self.realize_polar(expression[1], context, note)
+            return net, not inverted
+        a_net, a_inv = self.realize_polar(expression[1], context, note)
+        b_net, b_inv = self.realize_polar(expression[2], context, note)
+        if kind == "and":
+            if not a_inv and not b_inv:
+                return self.gate("AND2", [a_net, b_net], context, note), False
+            if a_inv and b_inv:
+                return self.gate("NOR2", [a_net, b_net], context, note), False
+            if a_inv:
+                a_net = self.gate("INV", [a_net], context, note)
+            else:
+                b_net = self.gate("INV", [b_net], context, note)
+            return self.gate("AND2", [a_net, b_net], context, note), False
+        if kind == "or":
+            if not a_inv and not b_inv:
+                return self.gate("OR2", [a_net, b_net], context, note), False
+            if a_inv and b_inv:
+                return self.gate("NAND2", [a_net, b_net], context, note), False
+            if a_inv:
+                a_net = self.gate("INV", [a_net], context, note)
+            else:
+                b_net = self.gate("INV", [b_net], context, note)
+            return self.gate("OR2", [a_net, b_net], context, note), False
+        raise ValueError(kind)
+
+    def expression_literal(self, expression):
+        kind = expression[0]
+        if kind == "op":
+            return self.lit(expression[1]) ^ (1 if expression[2] else 0)
+        if kind == "not":
+            return self.expression_literal(expression[1]) ^ 1
+        a = self.expression_literal(expression[1])
+        b = self.expression_literal(expression[2])
+        return self.aig.conj(a, b) if kind == "and" else self.aig.disj(a, b)
+
+    def apply_point(self, g, p, form, term_expression, context, what, clone=None):
+        """The pin g/p reads its old net through one new gate with the term; or, with a clone
+        (gate, input), reads a copy of the gate that drives it, whose input takes the term."""
+        if clone is not None:
+            h, q = clone
+            master, pins = self.final.insts[h]
+            out = self.apply_point(h, q, form, term_expression, context, what, None)
+            # apply_point put h's pin on the new net; the copy takes it instead, and h keeps its own.
+            self.load_moves.pop()
+            del self.overrides[(h, q)]
+            self._version += 1
+            name = self.new_name(f"eco_c{context}")
+            new_pins = {}
+            out_net = self.new_name(f"eco_c{context}_n")
+            self.nets.append(out_net)
+            for pin_name, net in pins.items():
+                direction = self.dirs[master].get(pin_name)
+                if direction == "INPUT":
+                    new_pins[pin_name] = out if pin_name == q else net
+                elif direction == "OUTPUT":
+                    new_pins[pin_name] = out_net
+            values = {pn: self.lit(n) for pn, n in new_pins.items() if self.dirs[master].get(pn) == "INPUT"}
+            out_pin = [pn for pn in new_pins if self.dirs[master].get(pn) == "OUTPUT"][0]
+            literal = self.aig.evaluate(self.functions[master][out_pin], values)
+            self.literal_of[out_net] = literal
+            self.cells[name] = ["COPY:" + master, new_pins, literal, context, f"copy of {h} for {what}"]
+            self.load_moves.append((g, p, out_net))
+            self.overrides[(g, p)] = literal
+            self._version += 1
+            return out_net
+        old = self.final.insts[g][1][p] if g in self.final.insts else None
+        term_net, term_inv = self.realize_polar(term_expression, context, f"term of {what}")
+        inv = term_inv ^ form[1]
+        if form[0] == "and":
+            family = "AND2" if not inv else None
+        else:
+            family = "OR2" if not inv else None
+        if family is None:
+            term_net = self.gate("INV", [term_net], context, f"term of {what}")
+            family = "AND2" if form[0] == "and" else "OR2"
+        out = self.gate(family, [old, term_net], context, what)
+        self.load_moves.append((g, p, out))
+        self.overrides[(g, p)] = self.lit(out)
+        self._version += 1
+        return out
+
+
+    # PROBES AND REGISTERS
+    def probe_literal(self, context, name):
+        net = f"u_walk.g_ctx[{context}].{name}"
+        if net not in self.pl.literal:
+            raise Fail(f"probe {net} is not in the probe netlist")
+        return self.pl.literal[net]
+
+    def register_literal(self, key, pin="QN"):
+        name = f"{key}/{pin}"
+        if name not in self.aig.inputs:
+            raise Fail(f"register {key} is not an input of the netlists' logic")
+        return self.aig.inputs[name]
+
+    def endpoint(self, key, pin="D"):
+        if key not in self.final_points:
+            raise Fail(f"register {key} is not in the final netlist")
+        return (self.final_points[key], pin)
+
+    def record(self, context, what, g, p, form, depth, clone=None):
+        term = ("x & " if form[0] == "and" else "x | ") + ("~term" if form[1] else "term")
+        net = self.final.insts[g][1][p]
+        where = f", through a copy of {clone[0]} with the term at its {clone[1]}" if clone else ""
+        self.points.append(f"{context}\t{what}\t{g}/{p}\tnet {net}, depth {depth}, {term}{where}")
+
+    def rectify_driver(self, net, inverted, not_r, context, note):
+        """The gate that drives a net now drives a new net, and a new gate gives the net its new
+        function: x & ~restart, or x | restart where the net carries the complement."""
+        driver = self.final.driver[net]
+        old = self.new_name(f"eco_c{context}_was")
+        self.nets.append(old)
+        self.literal_of[old] = self.lit(net)
+        self.driver_moves.append((driver[0], driver[1], old))
+        if inverted:
+            r_net = self.gate("INV", [not_r], context, "restart")
+            family, inputs = "OR2", [old, r_net]
+        else:
+            family, inputs = "AND2", [old, not_r]
+        name = self.new_name(f"eco_c{context}")
+        pins = dict(zip(PINS[family], inputs))
+        pins[OUTPUT] = net
+        values = {p: self.lit(n) for p, n in zip(PINS[family], inputs)}
+        literal = self.aig.evaluate(self.functions[CELL[family]][OUTPUT], values)
+        self.cells[name] = [family, pins, literal, context, note]
+        for load, pin in self.final.loads.get(net, []):
+            self.overrides[(load, pin)] = literal
+            self._version += 1
+        self.points.append(f"{context}\t{note}\t{driver[0]}/{driver[1]}\tnet {net} ({'complement' if inverted else 'true'}), "
+                           f"{len(self.final.loads.get(net, []))} loads")
+
+    # THE WHOLE PATCH
+    def run(self):
+        aig = self.aig
+        contexts = list(range(CONTEXTS))
+        restart_keys = [f"u_walk.g_ctx[{c}].restart" for c in contexts]
+        if sorted(restart_keys) != self.new_keys:
+            raise Fail(f"the ECO netlist's new registers are {self.new_keys[:5]}, not the {CONTEXTS} restart flops")
+        test_mode = aig.input("port:test_mode")
+        rst = aig.disj(aig.conj(test_mode, aig.input("port:core_rst_n")),
+                       aig.conj(test_mode ^ 1, self.register_literal("u_core_reset.reset_stage_timed") ^ 1))
+
+        # OPERANDS, by function
+        # kill_gpa is the invalidation unit's register head_gpa.
+        self.kill_gpa = self.register_literal("u_inv.head_gpa") ^ 1
+        requests = {("rst",): rst, ("kill_gpa",): self.kill_gpa}
+        names = ("killed", "pend", "final_page", "gsize[0]", "gsize[1]", "state[0]", "state[1]", "state[2]")
+        for c in contexts:
+            for name in names:
+                requests[(c, name)] = self.register_literal(f"u_walk.g_ctx[{c}].{name}") ^ 1
+            for name in ("p_fr", "p_root_en", "p_fg", "p_start", "p_has_result"):
+                requests[(c, name)] = self.probe_literal(c, name)
+        # fill_done and fill_done_ctx, which every context decodes.
+        # (registers of u_fill).
+        requests[("fill_done",)] = self.register_literal("u_fill.done") ^ 1
+        for bit in range(5):
+            requests[("fill_done_ctx", bit)] = self.register_literal(f"u_fill.done_ctx[{bit}]") ^ 1
+        found = self.find(requests, "operands")
+        missing = [key for key in requests if key not in found and key[-1] not in ("p_fg", "p_start")]
+        if missing:
+            raise Fail(f"signals not found in the final netlist: {missing[:8]}")
+        for key in (("rst",), ("kill_gpa",)):
+            self.points.append(f"all\t{key[0]}\t{found[key][0]}\t{'complement' if found[key][1] else 'true'}")
+        kg = ("op",) + found[("kill_gpa",)]
+        self.kg_op = found[("kill_gpa",)]
+        self.killed_op = {c: found[(c, "killed")] for c in contexts}
+        rst_op = ("op",) + found[("rst",)]
+
+        # RESTART FLOPS: their QN nets now; the flops are placed below.
+        not_r = {}
+        for c in contexts:
+            qn = self.new_name(f"eco_c{c}_restart_n")
+            self.nets.append(qn)
+            self.literal_of[qn] = self.register_literal(restart_keys[c])
+            not_r[c] = qn
+        self.restart_qn = not_r
+
+        # 1. Finish requests, first for every context: the grant of one reads those of the others.
+        for c in contexts:
+            net, inverted = found[(c, "p_fr")]
+            self.rectify_driver(net, inverted, not_r[c], c, "finish request gated by ~restart")
+
+        self.restart = {}
+        for c in contexts:
+            ctx = f"u_walk.g_ctx[{c}]"
+            op = {name: ("op",) + found[(c, name)] for name in names + ("p_root_en",)}
+            nr = ("op", not_r[c], False)
+            r = ("not", nr)
+            s0, s1, s2 = op["state[0]"], op["state[1]"], op["state[2]"]
+            state_s2 = ("and", ("and", s0, s1), ("not", s2))
+            state_host = ("and", ("and", ("not", s0), ("not", s1)), s2)
+            g2 = ("and", ("and", op["final_page"], ("and", op["gsize[0]"], ("not", op["gsize[1]"]))),
+                  ("or", state_s2, state_host))
+            killed_d = self.endpoint(f"{ctx}.killed")
+            fixed = {self.endpoint(f"{ctx}.{n}") for n in ("killed", "state[0]", "state[1]", "state[2]", "final_page")}
+
+            # 2. The keep mask of guest-physical bits [20:12] also opens on guest_2mb.
+            g2_net = self.realize(g2, c, "guest_2mb")
+            g2_op = ("op", g2_net, False)
+            goal = self.target(*killed_d, self.el0)
+            try:
+                found_point = self.search(c, "keep mask", killed_d, goal, self.lit(g2_net), [("or", False), ("and", True)], set())
+                depth, g, p, form, _, clone = found_point
+                self.apply_point(g, p, form, g2_op if not form[1] else ("not", g2_op), c, "keep mask [20:12] or guest_2mb", clone)
+                self.record(c, "keep mask [20:12]", g, p, form, depth, clone)
+            except Fail:
+                # The base split the mask's terms: each of its pins on has_result reads has_result | guest_2mb.
+                hr_net, hr_inv = found[(c, "p_has_result")]
+                form = ("or", False) if not hr_inv else ("and", True)
+                pins = self.search_net(c, "keep mask", killed_d, goal, hr_net, self.lit(g2_net), form)
+                g2_used = g2_op if not form[1] else ("not", g2_op)
+                term_net, term_inv = self.realize_polar(g2_used, c, "term of keep mask")
+                if term_inv:
+                    term_net = self.gate("INV", [term_net], c, "term of keep mask")
+                out = self.gate("AND2" if form[0] == "and" else "OR2", [hr_net, term_net], c,
+                                "keep mask [20:12] or guest_2mb")
+                for g, p in pins:
+                    self.load_moves.append((g, p, out))
+                    self.overrides[(g, p)] = self.lit(out)
+                    self._version += 1
+                self.points.append(f"{c}\tkeep mask [20:12]\t{' '.join(f'{g}/{p}' for g, p in pins)}\t"
+                                   f"pins on has_result ({hr_net}) read has_result | guest_2mb")
+
+            # 3. final_page's next state is cleared as the domain table entry returns.
+            fp_d = self.endpoint(f"{ctx}.final_page")
+            goal = self.target(*fp_d, self.el0)
+            root = op["p_root_en"]
+            depth, g, p, form, _, clone = self.search(c, "final_page", fp_d, goal, self.expression_literal(root),
+                                               [("and", True), ("or", False)], set())
+            self.apply_point(g, p, form, root if not form[1] else ("not", root), c, "final_page cleared in S_TABLE", clone)
+            self.record(c, "final_page next state", g, p, form, depth, clone)
+
+            # 4. killed's hold term: a restarting walk whose read has returned is no longer killed.
+            #    Judged where the kill term is still the base's: not (killed & restart & ~kill_gpa).
+            term_k = ("and", r, ("not", kg))
+            hold = ("or", nr, op["pend"])
+            goal_full = self.target(*killed_d, self.el)
+            killed_lit = self.register_literal(f"{ctx}.killed") ^ 1
+            care = aig.conj(killed_lit, self.expression_literal(term_k)) ^ 1
+            depth, g, p, form, _, clone = self.search(c, "hold term", killed_d, goal_full, self.expression_literal(hold),
+                                               [("and", False), ("or", True)], set(), care=care)
+            self.apply_point(g, p, form, hold if not form[1] else ("not", hold), c, "killed held unless restart & ~pend", clone)
+            self.record(c, "hold term of killed", g, p, form, depth, clone)
+
+            # 5. The kill term: a restarting walk is also killed by domain or IOVA range. Where the
+            #    base has the match without killed's term, that net takes (~killed | restart & ~kill_gpa);
+            #    else ~killed's pin takes | restart & ~kill_gpa.
+            alive = ("or", ("not", op["killed"]), term_k)
+            try:
+                depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(alive),
+                                                          [("and", False)], set(), passes=(False,))
+                self.apply_point(g, p, form, alive, c, "kill term or restart & ~kill_gpa", clone)
+            except Fail:
+                depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(term_k),
+                                                          [("or", False), ("and", True)], set())
+                self.apply_point(g, p, form, term_k if not form[1] else ("not", term_k), c, "kill term or restart & ~kill_gpa", clone)
+            self.record(c, "kill term", g, p, form, depth, clone)
+            kill_gate = g
+
+            # 6. The restart arm of the state: to S_TABLE (001) on restart & ~pend, unless a finish
+            #    grant, a fill's end or a start overrides it. The arm goes in below those overrides
+            #    where the base has such a point, else at the register's input with them in its term.
+            arm = ("and", r, ("not", op["pend"]))
+            decode = ("op",) + found[("fill_done",)]
+            for bit in range(5):
+                line = ("op",) + found[("fill_done_ctx", bit)]
+                decode = ("and", decode, line if (c >> bit) & 1 else ("not", line))
+            fill_done_here = ("and", decode, ("and", ("and", s0, s1), s2))
+            overrides = None
+            if (c, "p_fg") in found and (c, "p_start") in found:
+                overrides = ("or", ("or", ("op",) + found[(c, "p_fg")], ("op",) + found[(c, "p_start")]), fill_done_here)
+            arm_net = full_net = None
+            for bit, forms in ((0, [("or", False), ("and", True)]), (1, [("and", True), ("or", False)]),
+                               (2, [("and", True), ("or", False)])):
+                sd = self.endpoint(f"{ctx}.state[{bit}]")
+                goal = self.target(*sd, self.el)
+                try:
+                    if arm_net is None:
+                        arm_net = self.realize(arm, c, "restart & ~pend")
+                    term_net = arm_net
+                    depth, g, p, form, _, clone = self.search(c, f"state[{bit}]", sd, goal, self.lit(arm_net), forms, set())
+                except Fail:
+                    if overrides is None:
+                        raise Fail(f"context {c}: the restart arm needs the finish grant and start, which are not found")
+                    if full_net is None:
+                        full_net = self.realize(("and", rst_op, ("and", arm, ("not", overrides))), c, "rst & restart & ~pend & no override")
+                    term_net = full_net
+                    depth, g, p, form, _, clone = self.search(c, f"state[{bit}] with overrides", sd, goal,
+                                                               self.lit(full_net), forms, set())
+                term_op = ("op", term_net, False)
+                self.apply_point(g, p, form, term_op if not form[1] else ("not", term_op), c,
+                                 f"restart arm of state[{bit}]", clone)
+                self.record(c, f"restart arm of state[{bit}]", g, p, form, depth, clone)
+
+            # 7. The restart flop's next state: rst & (kill_here ? kill_gpa & guest_2mb : restart & pend).
+            kill_net, kill_inv = self.kill_here_net(c, kill_gate, killed_d)
+            k = ("op", kill_net, kill_inv)
+            nxt = ("and", rst_op, ("or", ("and", k, ("and", kg, g2_op)), ("and", ("not", k), ("and", r, op["pend"]))))
+            d_net = self.realize(nxt, c, "restart next state")
+            self.restart[c] = (restart_keys[c], not_r[c], d_net)
+            self.points.append(f"{c}\trestart next state\t{restart_keys[c]}/D\tkill_here from net {kill_net}")
+            print(f"eco_rectify: context {c}: {sum(1 for cell in self.cells.values() if cell[3] == c)} gates")
+
+    def kill_here_net(self, context, kill_gate, killed_d):
+        """The net that carries the new kill_here: at the output of the gate that took the kill
+        term, or further down the cone of killed's input, proved equal to the new kill_here
+        built from the probes."""
+        c = context
+        pl = lambda name: self.probe_literal(c, name)
+        aig = self.aig
+        g2 = self.lit(self.g2_of(c))
+        lo_ok = aig.disj(aig.disj(pl("p_has_result"), g2), pl("p_gpa_lo"))
+        gpa = aig.conj(aig.conj(self.kill_gpa, pl("p_gpa_exposed")), aig.conj(pl("p_gpa_hi"), lo_ok))
+        match = aig.conj(pl("p_dom_eq"), aig.disj(pl("p_m0") , gpa))
+        killed = self.register_literal(f"u_walk.g_ctx[{c}].killed") ^ 1
+        restart = self.register_literal(f"u_walk.g_ctx[{c}].restart") ^ 1
+        alive = aig.disj(killed ^ 1, aig.conj(restart, self.kill_gpa ^ 1))
+        goal = aig.conj(aig.conj(pl("p_p"), match), alive)
+        goal_sig = self.sim.sig(goal)
+        candidates = []
+        for depth, g, p in self.cone_pins(*killed_d):
+            net = self.final.insts[g][1][p] if (g, p) not in self.overrides else None
+            if net is None:
+                continue
+            value = self.lit(net)
+            if self.sim.sig(value) == goal_sig:
+                candidates.append((net, False, aig.xor(value, goal)))
+            elif self.sim.sig(value ^ 1) == goal_sig:
+                candidates.append((net, True, aig.xor(value ^ 1, goal)))
+        for net, inverted, miter in candidates[:8]:
+            if self.prove([miter], f"kill_here_{c}"):
+                return (net, inverted)
+        # A net that carries the kill term's match without its killed term: the new kill_here is
+        # that net & (~killed | restart & ~kill_gpa), in new gates.
+        bare = aig.conj(pl("p_p"), match)
+        bare_sig = self.sim.sig(bare)
+        options = []
+        for depth, g, p in self.cone_pins(*killed_d):
+            if (g, p) in self.overrides:
+                continue
+            net = self.final.insts[g][1][p]
+            value = self.lit(net)
+            for inverted in (False, True):
+                if self.sim.sig(value ^ inverted) == bare_sig:
+                    options.append((net, inverted, aig.xor(value ^ inverted, bare)))
+        for net, inverted, miter in options[:8]:
+            if self.prove([miter], f"kill_match_{c}"):
+                nr = ("op", self.restart_qn[c], False)
+                alive_expr = ("or", ("not", ("op",) + self.killed_op[c]), ("and", ("not", nr), ("not", ("op",) + self.kg_op)))
+                out = self.realize(("and", ("op", net, inverted), alive_expr), c, "kill_here from the match and killed")
+                self.points.append(f"{c}\tkill_here\t{net}\tthe match without killed ({'complement' if inverted else 'true'}), "
+                                   "and new gates for (~killed | restart & ~kill_gpa)")
+                return (out, False)
+        # The new gate of the kill term itself.
+        for name, cell in self.cells.items():
+            if cell[3] == c and cell[4] == "kill term or restart & ~kill_gpa":
+                out = cell[1][OUTPUT]
+                if self.sim.sig(self.lit(out)) == goal_sig and self.prove([aig.xor(self.lit(out), goal)], f"kill_here_{c}"):
+                    return (out, False)
+        raise Fail(f"context {c}: no net carries the new kill_here ({len(candidates)} candidates)")
+
+    def g2_of(self, context):
+        for name, cell in self.cells.items():
+            if cell[3] == context and cell[4] == "guest_2mb":
+                last = cell[1][OUTPUT]
+        return last
+
+
+    # PLACES, SPARES AND CLOCKS
+    def components(self, path):
+        """Name, master and origin in um of each placed component of the DEF."""
+        found = {}
+        units = 1000
+        inside = False
+        pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        with open(path) as stream:
+            for line in stream:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("COMPONENTS"):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside:
+                    match = pattern.match(line)
+                    if match:
+                        name = match.group(1).replace("\\[", "[").replace("\\]", "]")
+                        found[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+        return found
+
+    def prune(self):
+        """New gates that nothing reads go."""
+        while True:
+            read = set()
+            for cell in self.cells.values():
+                master = cell[0]
+                for pin, net in cell[1].items():
+                    if pin != OUTPUT or master.startswith("COPY:"):
+                        read.add(net)
+            for _, _, net in self.load_moves:
+                read.add(net)
+            for c, (key, qn, d_net) in self.restart.items():
+                read.add(d_net)
+            dead = [name for name, cell in self.cells.items()
+                    if not cell[0].startswith("COPY:") and cell[1][OUTPUT] not in read
+                    and cell[1][OUTPUT] not in self.final.driver]
+            if not dead:
+                return
+            for name in dead:
+                out = self.cells.pop(name)[1][OUTPUT]
+                if out in self.nets:
+                    self.nets.remove(out)
+
+    def master_of(self, cell):
+        return cell[0][5:] if cell[0].startswith("COPY:") else CELL[cell[0]]
+
+    def output_pin(self, cell):
+        master = self.master_of(cell)
+        return [p for p in cell[1] if self.dirs[master].get(p) == "OUTPUT"][0]
+
+    def clock_root(self, net):
+        """The port behind a clock net through buffers and inverters, or None past a clock gate."""
+        for _ in range(64):
+            driver = self.final.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return net
+            master = self.final.insts[driver[0]][0]
+            fam = ep.family(master)
+            if not (ep.BUFFER.match(fam) or fam in ("INV", "CKINVDC", "BUF")):
+                return None
+            net = self.ins(self.final, driver[0])["A"]
+        return None
+
+    def place(self):
+        comps = self.components(self.def_file)
+        ways = [(x, y) for name, (master, x, y) in comps.items() if master == "fakeram_256x128"]
+        if len(ways) != 8:
+            raise Fail(f"expected 8 splinter-cache ways in the DEF, found {len(ways)}")
+        band_bottom = min(y for x, y in ways)
+        band_left = min(x for x, y in ways)
+        band_right = max(x for x, y in ways) + self.way_width
+        self.strip = (band_left, band_bottom - STRIP_HEIGHT, band_right, band_bottom)
+        # Each context's cells, in columns of the strip at the x of its registers.
+        low = band_bottom - STRIP_HEIGHT + 0.6
+        rows = int((STRIP_HEIGHT - 1.6) / 1.0)
+        location = {}
+        by_context = defaultdict(list)
+        for name, cell in self.cells.items():
+            by_context[cell[3]].append(name)
+        self.context_x = {}
+        for c, names in sorted(by_context.items()):
+            xs = [comps[n][1] for n in self.ctx_flops[c] if n in comps]
+            x_c = sum(xs) / len(xs)
+            self.context_x[c] = x_c
+            names = names + [f"restart:{c}"]
+            columns = (len(names) + rows - 1) // rows
+            x0 = min(max(x_c - columns * 0.5, band_left + 1.0), band_right - 1.0 - columns * 1.0)
+            for index, name in enumerate(names):
+                location[name] = (x0 + (index // rows) * 1.0, low + (index % rows) * 1.0)
+        self.location = location
+        # Spares of the strip take new gates of their function, nearest first.
+        free = defaultdict(list)
+        for name, (master, x, y) in comps.items():
+            match = SPARE.match(name)
+            if match and SPARE_KIND[match.group(1)] in ("INV", "NAND2", "NOR2"):
+                free[SPARE_KIND[match.group(1)]].append((name, x, y))
+        options = []
+        for name, cell in self.cells.items():
+            for spare, x, y in free.get(cell[0], []):
+                options.append((math.dist(location[name], (x, y)), name, spare))
+        self.spares = {}
+        used = set()
+        for distance, name, spare in sorted(options):
+            if distance <= SPARE_REACH and name not in self.spares and spare not in used:
+                self.spares[name] = spare
+                used.add(spare)
+                location[name] = comps[spare][1:]
+        # Restart flops: a leaf of core_clk near each, the nearest register's that is not gated.
+        self.flop_clock = {}
+        candidates = [(name, comps[name][1], comps[name][2]) for name in self.final.insts
+                      if self.final.kind(name) == "register" and name in comps
+                      and self.clock_root(self.final.insts[name][1].get("CLK")) == "core_clk"]
+        for c in self.restart:
+            x, y = location[f"restart:{c}"]
+            nearest = min(candidates, key=lambda item: math.dist((x, y), item[1:]))
+            self.flop_clock[c] = (self.final.insts[nearest[0]][1]["CLK"], nearest[0], math.dist((x, y), nearest[1:]))
+
+    # PROOF
+    def prove_all(self):
+        """Every endpoint pin and output port against the ECO netlist, by simulation; those the
+        patch reaches, and the new flops' inputs, by SAT sweeping."""
+        gates = self.affected(self.overrides)
+        memo = {}
+        reached = self.endpoints_reached(gates, [pin for pin in self.overrides
+                                                 if self.final.kind(pin[0]) in ("register", "gate", "macro")])
+        miters = []
+        names = []
+        wrong = []
+        for name in self.final.insts:
+            if self.final.kind(name) not in ("register", "gate", "macro"):
+                continue
+            for pin in self.ins(self.final, name):
+                goal = self.target(name, pin, self.el)
+                if goal is None:
+                    continue
+                value = self.pin_literal(name, pin, self.overrides, gates, memo)
+                if self.sim.sig(value) != self.sim.sig(goal):
+                    wrong.append(f"{name}/{pin}")
+                elif (name, pin) in reached and value != goal:
+                    miters.append(self.aig.xor(value, goal))
+                    names.append(f"{name}/{pin}")
+        for port in self.final.outputs:
+            goal = self.el.literal.get(port)
+            value = self.relit(port, self.overrides, gates, memo)
+            if goal is not None and self.sim.sig(value) != self.sim.sig(goal):
+                wrong.append(port)
+        for c, (key, qn, d_net) in self.restart.items():
+            eco_name = self.eco_points[key]
+            goal = self.el.of(self.eco.insts[eco_name][1]["D"])
+            miters.append(self.aig.xor(self.lit(d_net), goal))
+            names.append(f"{key}/D")
+        if wrong:
+            raise Fail(f"{len(wrong)} endpoints differ from the ECO netlist by simulation, such as {wrong[:4]}")
+        proved = self.prove(miters, "patch")
+        failed = [names[i] for i in range(len(miters)) if i not in proved]
+        if failed:
+            raise Fail(f"{len(failed)} endpoints not proved equal to the ECO netlist, such as {failed[:4]}")
+        return len(miters)
+
+    # OUTPUT
+    def finish(self):
+        self.prune()
+        checked = self.prove_all()
+        self.place()
+        final = self.final
+        created = []
+        connections = []
+        for name, cell in self.cells.items():
+            master = self.master_of(cell)
+            target = self.spares.get(name, name)
+            if name not in self.spares:
+                created.append((name, master) + self.location[name])
+            for pin, net in cell[1].items():
+                connections.append((ep.odb_name(target), pin, ep.odb_net(final, net)))
+        for c, (key, qn, d_net) in sorted(self.restart.items()):
+            eco_name = self.eco_points[key]
+            master = self.eco.insts[eco_name][0]
+            x, y = self.location[f"restart:{c}"]
+            created.append((eco_name, master, x, y))
+            connections.append((ep.odb_name(eco_name), "D", ep.odb_net(final, d_net)))
+            connections.append((ep.odb_name(eco_name), "QN", ep.odb_net(final, qn)))
+            connections.append((ep.odb_name(eco_name), "CLK", ep.odb_net(final, self.flop_clock[c][0])))
+        for inst, pin, net in self.driver_moves + self.load_moves:
+            connections.append((ep.odb_name(inst), pin, ep.odb_net(final, net)))
+        ties = sorted(f"{spare}_tie" for spare in self.spares.values() if f"{spare}_tie" in final.insts)
+        folder = self.folder
+        with open(folder / "eco_patch.tcl", "w") as stream:
+            stream.write("# Written by flow/eco_rectify.py.\n")
+            stream.write("set eco_removed {\n" + ep.tcl_list([(ep.odb_name(n),) for n in ties]) + "\n}\n")
+            stream.write("set eco_nets {\n" + ep.tcl_list([(ep.odb_name(n),) for n in self.nets]) + "\n}\n")
+            stream.write("set eco_cells {\n" + ep.tcl_list([(ep.odb_name(n), m, f"{x:.3f}", f"{y:.3f}")
+                                                           for n, m, x, y in created]) + "\n}\n")
+            stream.write("set eco_spares {\n" + ep.tcl_list([(ep.odb_name(s),) for s in sorted(set(self.spares.values()))]) + "\n}\n")
+            stream.write("set eco_connections {\n" + ep.tcl_list(connections) + "\n}\n")
+        with open(folder / "eco_points.txt", "w") as stream:
+            stream.write("# context, what, pin or net of the base, how; written by flow/eco_rectify.py\n")
+            stream.write("".join(line + "\n" for line in self.points))
+            for c in sorted(self.restart):
+                net, flop, distance = self.flop_clock[c]
+                stream.write(f"{c}\trestart flop clock\t{net}\tleaf of {flop}, {distance:.1f} um from the flop\n")
+        with open(folder / "eco_cells.txt", "w") as stream:
+            for name, cell in self.cells.items():
+                kind = "spare" if name in self.spares else "added"
+                stream.write(f"{kind}\t{self.spares.get(name, name)}\t{self.master_of(cell)}\tcontext {cell[3]}: {cell[4]}\n")
+            for c, (key, qn, d_net) in sorted(self.restart.items()):
+                stream.write(f"added\t{self.eco_points[key]}\t{self.eco.insts[self.eco_points[key]][0]}\tcontext {c}: restart flop\n")
+            for tie in ties:
+                stream.write(f"removed\t{tie}\t{final.insts[tie][0]}\ttie of a spare that now carries logic\n")
+        with open(folder / "eco_removed.toml", "w") as stream:
+            stream.write("# The base's cells that the late change removes, for the frozen check and for the ECO stage.\n")
+            stream.write("# Written by flow/eco_rectify.py; each is the tie of a spare that now carries logic.\n")
+            stream.write("[frozen]\nexcept = [\n")
+            for tie in ties:
+                stream.write(f'    "{tie}",\n')
+            stream.write("]\n")
+        kinds = defaultdict(int)
+        for name, cell in self.cells.items():
+            kinds[ep.family(self.master_of(cell))] += 1
+        print(f"eco_rectify: {len(self.cells)} gates ({len(self.spares)} of them on spares) and {len(self.restart)} flops; "
+              f"{len(self.driver_moves)} drivers and {len(self.load_moves)} pins moved to new nets; {len(ties)} cells removed")
+        print("    gates " + " ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
+        print(f"eco_rectify: {checked} register, clock gate and macro inputs proved equal to the ECO netlist; "
+              "every other one equal by simulation")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--probe", required=True)
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
+    rectifier = Rectifier(args)
+    rectifier.run()
+    rectifier.finish()
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Fail, ValueError, RuntimeError, OSError) as error:
+        print(f"eco_rectify: FAIL {error}")
+        sys.exit(1)

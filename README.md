@@ -136,14 +136,16 @@ sign-off check passing; the hand-off views of both, compared by the sign-off, wi
 
 Release 1.0 is signed off: run release-1.0 ended in SIGNOFF PASS for `ptw` (30 passed) and for
 `ptw-eco` (31 passed) at the release bars, with every own check passing, from a fresh clone of
-commit b8f2856 (runs/release-1.0.rst). The tag `v1.0` is on the commit that records it, which
-differs from b8f2856 only in this README and in runs/.
+commit b8f2856 (runs/release-1.0.rst). Release 1.0 is commit 6007285, which records it and differs
+from b8f2856 only in this README and in runs/; a clone has no tag for it, so check out 6007285.
 
 Open:
 - The ECO patch is large (3,876 logic cells), because the restart flop feeds the walk's finish
   arbiter and with it the response and fill paths. Only 22 spare gates were used. None of the
   patch's logic cells was placed in the ECO strip below the splinter band, and of the repair's
-  buffers 40 were (eco-02).
+  buffers 40 were (eco-02). A patch at the rectification points is being written
+  (`flow/eco_probe.py`, `flow/eco_rectify.py`, `make eco-rectify`); it is not part of the build
+  yet and stops at walk context 1 (runs/eco-03-trial.rst). Release 1.1 is not started.
 - The ECO's new scan links are checked by the scan shift alone. No test pattern set was generated for
   either build.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the

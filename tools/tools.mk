@@ -1,6 +1,8 @@
 # SYNTHESIS
 # gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
 SYNTHESIZE = gatesyn tools/synth.tcl
+# gatesyn tools/synth_unit.tcl OUT_DIR TOP NAME=VALUE RTL_FILES..: one module alone, for counts.
+SYNTHESIZE_UNIT = gatesyn tools/synth_unit.tcl
 
 # PLACE AND ROUTE
 # laypnr runs the OpenROAD scripts of flow/, one stage a session. Options of its own that a

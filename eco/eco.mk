@@ -20,34 +20,70 @@ eco-rtl:
 	fi
 
 # LAYOUT
-# The late change as a patch of the routed base: the ECO RTL synthesized into ECO_SYNTH_DIR,
-# the patch worked out against the base's netlists, then flow/eco.tcl on the base's final
-# database. The base enters by content and is never rebuilt from here, because its folder may
-# hold only the finished layout, or be read by another run.
+# The late change as a patch of the routed base at its rectification points: the ECO RTL
+# synthesized into ECO_SYNTH_DIR, the frozen RTL with kept wires on the signals the change
+# reads synthesized into ECO_PROBE_DIR (flow/eco_probe.py), the patch worked out against the
+# base's final netlist by flow/eco_rectify.py, then flow/eco.tcl on the base's final database.
+# The base enters by content and is never rebuilt from here, because its folder may hold only
+# the finished layout, or be read by another run.
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_SYNTH_DIR ?= $(ECO_FLOW_DIR)/synth
+ECO_PROBE_DIR ?= $(ECO_DIR)/probe
 ECO_DESIGN = eco/design.json
 ECO_RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(ECO_DESIGN))
-ECO_BASE = $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def
+ECO_BASE = $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def
+# The base's cells that the patch removes: written by flow/eco_rectify.py, committed here, and
+# read by the sign-off configuration's frozen check. The ECO stage fails where the two differ.
+ECO_REMOVED = signoff/ptw-eco-removed.toml
 export ECO_FLOW_DIR
 
-.PHONY: eco-synth eco eco-gds eco-equivalence
+.PHONY: eco-synth eco-probe eco eco-gds eco-equivalence eco-removed eco-cost
 
 eco-synth: eco-rtl
 	@$(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) FLOW_DIR=$(ECO_SYNTH_DIR) synth
 
+eco-probe:
+	@mkdir -p $(ECO_PROBE_DIR)
+	@$(PYTHON) flow/eco_probe.py rtl $(ECO_PROBE_DIR)
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_PROBE_DIR)/design.json FLOW_DIR=$(ECO_PROBE_DIR)/synth synth
+
 $(ECO_FLOW_DIR)/patch.stamp: FORCE
-	@$(STAMP) $@ $(ECO_BASE) $(ECO_SYNTH_DIR)/1_synth.v flow/eco_patch.py flow/settings.tcl
+	@$(STAMP) $@ $(ECO_BASE) $(ECO_SYNTH_DIR)/1_synth.v $(ECO_PROBE_DIR)/synth/1_synth.v \
+	    flow/eco_rectify.py flow/eco_patch.py flow/settings.tcl
 
 $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_FLOW_DIR)/patch.stamp
 	@echo "== eco patch"
-	@mkdir -p $(ECO_FLOW_DIR)
-	@$(PYTHON) flow/eco_patch.py $(FLOW_DIR)/1_synth.v $(ECO_SYNTH_DIR)/1_synth.v --final $(FLOW_DIR)/7_final.v \
-	    --def $(FLOW_DIR)/7_final.def --out $(ECO_FLOW_DIR) > $(ECO_FLOW_DIR)/eco_patch.log 2>&1 \
-	    || { tail -20 $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
-	@cat $(ECO_FLOW_DIR)/eco_patch.log
+	@mkdir -p $(ECO_FLOW_DIR)/rectify
+	@$(PYTHON) flow/eco_rectify.py --final $(FLOW_DIR)/7_final.v --def $(FLOW_DIR)/7_final.def \
+	    --probe $(ECO_PROBE_DIR)/synth/1_synth.v --eco $(ECO_SYNTH_DIR)/1_synth.v --out $(ECO_FLOW_DIR)/rectify \
+	    > $(ECO_FLOW_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
+	@grep "^eco_rectify" $(ECO_FLOW_DIR)/eco_patch.log
+	@cp $(ECO_FLOW_DIR)/rectify/eco_patch.tcl $(ECO_FLOW_DIR)/rectify/eco_points.txt $(ECO_FLOW_DIR)/rectify/eco_cells.txt \
+	    $(ECO_FLOW_DIR)/rectify/eco_removed.toml $(ECO_FLOW_DIR)/
 
-$(ECO_FLOW_DIR)/eco.stamp: $(ECO_FLOW_DIR)/eco_patch.tcl FORCE
+$(ECO_FLOW_DIR)/removed.ok: $(ECO_FLOW_DIR)/eco_patch.tcl $(ECO_REMOVED)
+	@cmp -s $(ECO_FLOW_DIR)/eco_removed.toml $(ECO_REMOVED) || { \
+	    echo "$(ECO_REMOVED) differs from the patch's removal list: run make eco-removed and commit it"; \
+	    diff $(ECO_REMOVED) $(ECO_FLOW_DIR)/eco_removed.toml | head -20; exit 1; }
+	@touch $@
+
+eco-removed: eco-synth eco-probe
+	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/eco_patch.tcl
+	@cp $(ECO_FLOW_DIR)/eco_removed.toml $(ECO_REMOVED)
+	@echo "$(ECO_REMOVED) written"
+
+# THE CHANGE'S OWN COST
+# The walk contexts' module alone, base and ECO RTL, synthesized with the base's cells.
+ECO_COST_DIR ?= $(ECO_DIR)/cost
+eco-cost: eco-rtl
+	@mkdir -p $(ECO_COST_DIR)
+	@$(SYNTHESIZE_UNIT) $(ECO_COST_DIR)/base ptw_walk NUM_CONTEXTS=23 rtl/ptw_pkg.sv rtl/ptw_clock_gate.sv rtl/ptw_walk.sv \
+	    > $(ECO_COST_DIR)/base.log 2>&1 || { tail -20 $(ECO_COST_DIR)/base.log; exit 1; }
+	@$(SYNTHESIZE_UNIT) $(ECO_COST_DIR)/eco ptw_walk NUM_CONTEXTS=23 $(ECO_DIR)/rtl/ptw_pkg.sv $(ECO_DIR)/rtl/ptw_clock_gate.sv \
+	    $(ECO_DIR)/rtl/ptw_walk.sv > $(ECO_COST_DIR)/eco.log 2>&1 || { tail -20 $(ECO_COST_DIR)/eco.log; exit 1; }
+	@$(PYTHON) flow/eco_cost.py $(ECO_COST_DIR)/base/unit_results.txt $(ECO_COST_DIR)/eco/unit_results.txt 23
+
+$(ECO_FLOW_DIR)/eco.stamp: $(ECO_FLOW_DIR)/eco_patch.tcl $(ECO_FLOW_DIR)/removed.ok FORCE
 	@$(STAMP) $@ $< $(FLOW_DIR)/7_final.odb flow/eco.tcl $(LAYOUT_INPUTS)
 
 $(ECO_FLOW_DIR)/7_final.odb: $(ECO_FLOW_DIR)/eco.stamp
@@ -62,7 +98,7 @@ $(ECO_FLOW_DIR)/7_final.odb: $(ECO_FLOW_DIR)/eco.stamp
 
 $(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/7_final.v: $(ECO_FLOW_DIR)/7_final.odb
 
-eco: eco-synth
+eco: eco-synth eco-probe
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/7_final.odb
 
 # GDS
@@ -95,11 +131,19 @@ $(ECO_FLOW_DIR)/equivalence_eco/proved: $(ECO_FLOW_DIR)/equivalence_eco.stamp
 eco-equivalence: eco
 	@$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/equivalence_eco/proved
 
+# The same proof must fail on the patched netlist with one gate of the patch planted wrong.
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: eco
+	$(PYTHON) tests/mutate_eco_gate.py $(ECO_FLOW_DIR)/7_final.v $(ECO_FLOW_DIR)/7_final_mutated.v
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/eco_equivalence_bad.expect -- \
+	    $(EQUIVALENCE) --without scan_out $(ECO_FLOW_DIR)/7_final_mutated.v $(ECO_SYNTH_DIR)/stages \
+	    $(ECO_FLOW_DIR)/equivalence_eco_bad $(ECO_RTL_FILES)
+
 # HAND-OFF VIEWS AND OWN CHECKS
 # The base's views (flow/views.mk) and own checks, on the ECO's final layout. The sub-make
 # takes the ECO's folder as its layout folder and points the ECO's own rules at a folder that
-# nothing uses, so that no two rules name one file there. The SRAM clock check is left out:
-# it reads the base's stage files, and the ECO leaves the macros' clock nets as they are.
+# nothing uses, so that no two rules name one file there. The SRAM clock check runs as
+# eco-sram-clock below: its base rule would rebuild the final stage in the ECO's folder.
 ECO_VIEWS_DIR = $(ECO_FLOW_DIR)/views
 ECO_HANDOFF_DIR ?= build/handoff-eco
 ECO_AS_BASE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
@@ -122,24 +166,37 @@ eco-checks: eco-views
 	for step in $(ECO_CHECKS); do \
 	    $(ECO_AS_BASE) $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory eco-sram-clock || failed="$$failed eco-sram-clock"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every step passed"
 
-# RECTIFICATION TRIAL
-# The late change at its rectification points (flow/eco_rectify.py), worked out against the
-# base's final netlist into ECO_RECTIFY_DIR. It writes the patch and its records only; the
-# ECO stage above does not read them yet (runs/eco-03-trial.rst).
-ECO_PROBE_DIR ?= $(ECO_DIR)/probe
-ECO_RECTIFY_DIR ?= $(ECO_DIR)/rectify
+# CLOCK OF THE NEW FLOPS AND OF THE MACROS
+# Clock slew and latency of the new flops against their contexts' flops at the typical corner,
+# and the leaves they join, on the ECO and on the base (flow/eco_clock.tcl). The macros' clock
+# pins by the base's check (flow/sram_clock.tcl) on the ECO's layout.
+.PHONY: eco-clock eco-sram-clock
 
-.PHONY: eco-probe eco-rectify
+eco-clock: eco
+	@CLOCK_DIR=$(ECO_FLOW_DIR) CLOCK_OUT=$(ECO_FLOW_DIR)/eco_clock.txt $(LAYOUT) flow/eco_clock.tcl \
+	    > $(ECO_FLOW_DIR)/eco_clock.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_clock.log; exit 1; }
+	@CLOCK_DIR=$(FLOW_DIR) CLOCK_OUT=$(ECO_FLOW_DIR)/eco_clock_base.txt \
+	    CLOCK_LEAVES="$$(awk '$$1 == "leaf" { print $$2 }' $(ECO_FLOW_DIR)/eco_clock.txt)" $(LAYOUT) flow/eco_clock.tcl \
+	    > $(ECO_FLOW_DIR)/eco_clock_base.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_clock_base.log; exit 1; }
+	@echo "ECO:"; cat $(ECO_FLOW_DIR)/eco_clock.txt
+	@echo "base, the same leaves:"; cat $(ECO_FLOW_DIR)/eco_clock_base.txt
 
-eco-probe:
-	@mkdir -p $(ECO_PROBE_DIR)
-	@$(PYTHON) flow/eco_probe.py rtl $(ECO_PROBE_DIR)
-	@$(MAKE) --no-print-directory DESIGN=$(ECO_PROBE_DIR)/design.json FLOW_DIR=$(ECO_PROBE_DIR)/synth synth
+eco-sram-clock: eco
+	@FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/sram_clock.tcl > $(ECO_FLOW_DIR)/sram_clock.log 2>&1; status=$$?; \
+	grep "PASS\|FAIL\|SRAM CLOCK\|rror" $(ECO_FLOW_DIR)/sram_clock.log; exit $$status
 
-eco-rectify: eco-synth eco-probe
-	@mkdir -p $(ECO_RECTIFY_DIR)
-	@$(PYTHON) flow/eco_rectify.py --final $(FLOW_DIR)/7_final.v --def $(FLOW_DIR)/7_final.def \
-	    --probe $(ECO_PROBE_DIR)/synth/1_synth.v --eco $(ECO_SYNTH_DIR)/1_synth.v --out $(ECO_RECTIFY_DIR)
+# WHERE THE CHANGE STANDS
+# The added cells by region and kind, and a picture of them on the layout (runs/ptw_eco.png).
+.PHONY: eco-regions eco-picture
+
+eco-regions: eco
+	@$(PYTHON) flow/eco_regions.py $(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/eco_changes.txt \
+	    --spares $(ECO_FLOW_DIR)/eco_cells.txt
+
+eco-picture: eco
+	@$(PYTHON) flow/eco_map.py $(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/eco_changes.txt \
+	    $(ECO_FLOW_DIR)/eco_cells.txt runs/ptw_eco.png

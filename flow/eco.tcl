@@ -38,8 +38,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # PATCH
-# The edits of flow/eco_patch.py: old cones out, new nets and cells in, spares freed from
-# their ties, then every pin on its new net.
+# The edits of flow/eco_rectify.py: new nets and cells in, spares freed from their ties, then
+# every pin on its new net.
 source $eco_dir/eco_patch.tcl
 set emptied {}
 foreach name $eco_removed {
@@ -213,12 +213,17 @@ foreach net [$block getNets] {
 }
 
 # PLACEMENT
-# The cells of the base are LOCKED while the new ones are placed, repaired and legalized, and
-# then take their own status again: repairs shift unlocked neighbours to make room, even
-# under dont_touch. The placer spreads the new cells beside their loads at the placement
-# stage's density. At the centres of their pins alone they crowded the walk contexts, and
-# global routing overflowed.
-set eco_density 0.45
+# New cells go beside the splinter-cache macros: into a fence of the ECO strip under the
+# splinter band and the band's channels between its ways. The patch puts each new cell in the
+# strip at its context's x; the placer then spreads them inside the fence by their wires, at
+# the strip's density, since 1,366 cells in the strip's rows alone left the router 5,899
+# violations (eco-03 trial). The cells of the base are LOCKED while the new ones are placed,
+# repaired and legalized, and then take their own status again: repairs shift unlocked
+# neighbours to make room, even under dont_touch.
+# The strip's height is the floorplan's (flow/floorplan.tcl); the density is the placement
+# stage's target for the base, held inside the fence too.
+set eco_strip_height 8.64
+set eco_density 0.5
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $base_master [$inst getName]]} {
@@ -226,17 +231,66 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+proc um {value} {
+    ord::microns_to_dbu $value
+}
+set ways [lsort -real -index 1 [lmap inst [macros_of fakeram_256x128] {
+    list $inst [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
+}]]
+set first_way [lindex $ways 0 0]
+set band_bottom [microns [[$first_way getBBox] yMin]]
+set band_top [microns [[$first_way getBBox] yMax]]
+set core [$block getCoreArea]
+set eco_boxes [list [list [microns [$core xMin]] [expr {$band_bottom - $eco_strip_height}] [lindex $ways end 2] $band_bottom]]
+foreach west [lrange $ways 0 end-1] east [lrange $ways 1 end] {
+    if {[lindex $east 1] - [lindex $west 2] > 1.0} {
+        lappend eco_boxes [list [lindex $west 2] $band_bottom [lindex $east 1] $band_top]
+    }
+}
+set region [odb::dbRegion_create $block eco_fence]
+$region setRegionType INCLUSIVE
+foreach box $eco_boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    puts "ECO fence box [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
+}
+set group [odb::dbGroup_create $region eco_group]
+foreach inst [$block getInsts] {
+    if {![dict exists $base_master [$inst getName]]} {
+        $group addInst $inst
+    }
+}
 global_placement -incremental -routability_driven -density $eco_density
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
 
+# CLOCK OF THE NEW FLOPS
+# Each new flop keeps the leaf that the patch gave it: that of the nearest register of
+# core_clk's own tree (not behind a clock gate) to its first place in the strip. Three other
+# choices were tried in eco-03 and are not used: at most two new flops a leaf by the nearest
+# sinks' centre missed setup by 12 ps on a restart flop's input; the leaf whose latency
+# matched the context's killed flop, up to 88 um away, gave 68 ps of clock slew at TT; the
+# same within 30 um gave 65 ps (runs/eco-03.rst).
+
 # REPAIR
 set repair_options {}
 run_hook eco_repair
 global_route -start_incremental
+# Slew and load first, then setup, then hold, each counted by the cells it adds.
+proc cell_count {} {
+    llength [[ord::get_db_block] getInsts]
+}
+set count [cell_count]
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
+set repair_added(slew) [expr {[cell_count] - $count}]
+set count [cell_count]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
+set repair_added(setup) [expr {[cell_count] - $count}]
+set count [cell_count]
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+set repair_added(hold) [expr {[cell_count] - $count}]
+puts "ECO repair: cells added for slew and load $repair_added(slew), for setup $repair_added(setup), for hold $repair_added(hold)"
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
 
@@ -322,34 +376,21 @@ foreach inst [$block getInsts] {
         puts $changes "moved $name [dict get $base_place $name] [concat [$inst getLocation] [$inst getOrient]]"
     }
 }
-set ties {}
-set cones {}
+set removed_names {}
 foreach name [lsort -dictionary [dict keys $base_master]] {
     if {![dict exists $kept $name]} {
         puts $changes "removed $name [dict get $base_master $name]"
-        if {[string match spare_*_tie $name]} {
-            lappend ties $name
-        } else {
-            lappend cones $name
-        }
+        lappend removed_names $name
     }
 }
 close $changes
 
-# The removed cells as the except list of the sign-off's frozen placement.
-proc except_lines {channel names} {
-    for {set index 0} {$index < [llength $names]} {incr index 8} {
-        puts $channel "    [join [lmap name [lrange $names $index [expr {$index + 7}]] { format {"%s"} $name }] {, }],"
-    }
+# The cells removed are those of the patch's removal list, which the sign-off's frozen check
+# reads too: any other is an error.
+if {[lsort $removed_names] ne [lsort $eco_removed]} {
+    error "eco: removed cells differ from the patch's removal list: [llength $removed_names] removed,\
+        [llength $eco_removed] listed"
 }
-set except [open $eco_dir/eco_except.toml w]
-puts $except "except = \["
-puts $except "    # Ties of the spares that take new gates: their inputs now come from the patch."
-except_lines $except $ties
-puts $except "    # Old cones of the changed registers, dead once the registers take their new inputs."
-except_lines $except $cones
-puts $except "\]"
-close $except
 set removed [expr {[dict size $base_master] - [dict size $kept]}]
 set spares_used [llength $eco_spares]
 puts "ECO cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted; spares used $spares_used"
@@ -370,4 +411,7 @@ puts $summary "cells_resized $resized"
 puts $summary "cells_moved $moved"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "spares_used $spares_used"
+foreach kind {slew setup hold} {
+    puts $summary "repair_cells_$kind $repair_added($kind)"
+}
 close $summary

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Works out a functional ECO on the routed layout from the base and the ECO synthesis.
 
+The ECO stage now uses flow/eco_rectify.py, which imports this module's netlist reader, AIG,
+Liberty functions and SAT sweeping. Run alone, this script still writes the cone-copy patch of
+eco-01 and eco-02 (runs/eco-02.rst), which nothing in the build reads.
+
     eco_patch.py BASE_SYNTH.v ECO_SYNTH.v --final FINAL.v --def FINAL.def --out DIR [--spare-reach UM]
 
 The three netlists are read into one AIG whose inputs are the outputs of registers, clock

@@ -26,9 +26,18 @@ while no other register, gate, macro or port changes. The whole patch is then pr
 ECO.v (the ECO RTL synthesized afresh) at every input of a register, clock gate and macro and at
 every output port that it reaches, and at every one that ECO.v changes against the base.
 
+Where the base kept copies of a finish request, each that still carries the old function is
+gated too. Registers outside the contexts whose inputs then still differ from ECO.v by
+simulation (the response slots, which read the finish pick through merged gates) take ~restart
+at the pin of their cone, ahead of the context's state registers, that most lessens the
+difference with no other input changing; the closing proof covers them.
+
 The new cells go into the ECO strip under the splinter band, each beside the x of its context's
-registers. Spares of the strip take the new gates of their function nearest to them, and the
-spare flops the restart flops of the contexts nearest to them; a spare's tie goes.
+registers. Spares of the strip (inverters, NAND2 and NOR2) take the new gates of their function
+within 20 um; a spare's tie goes. The restart flops are new cells, named as ECO.v names them so
+that the equivalence check pairs them, and take the clock leaf of the nearest ungated register.
+
+--contexts runs a trial on some contexts alone and writes no patch.
 
 DIR gets eco_patch.tcl (the edits, as lists that flow/eco.tcl applies), eco_points.txt (each
 signal and point found, per context), eco_cells.txt (each cell added, removed or used as a
@@ -53,6 +62,8 @@ CANDIDATES = 200
 SEARCH_DEPTH = 8
 SEARCH_PINS = 600
 SURVIVORS = 64
+REST_DEPTH = 16
+REST_PINS = 6000
 SPARE_REACH = 20.0
 STRIP_HEIGHT = 8.64
 ROW = 1.08
@@ -120,6 +131,8 @@ class Zeroed(ep.Logic):
 # THE PATCH
 class Rectifier:
     def __init__(self, args):
+        self._ins = {}
+        self._outs = {}
         views = ep.settings()
         ep.DIRECTIONS.update(ep.pin_directions(views["cell_lefs"] + views["macro_lefs"]))
         self.dirs = ep.DIRECTIONS
@@ -153,14 +166,33 @@ class Rectifier:
         self.proof_rounds = 0
         self.index = None
         self._cache = (-1, None, None)
+        self._kinds = {}
+        self._cones = {}
+        self.search_depth = SEARCH_DEPTH
+        self.search_pins = SEARCH_PINS
+        self._fanout = {}
+        self._behind = {}
         self._version = 0
+        self.only = None if args.contexts is None else [int(c) for c in args.contexts.split(",")]
 
     # helpers
     def ins(self, netlist, inst):
+        if netlist is self.final:
+            found = self._ins.get(inst)
+            if found is None:
+                master, pins = netlist.insts[inst]
+                found = self._ins[inst] = {p: n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"}
+            return found
         master, pins = netlist.insts[inst]
         return {p: n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"}
 
     def outs(self, netlist, inst):
+        if netlist is self.final:
+            found = self._outs.get(inst)
+            if found is None:
+                master, pins = netlist.insts[inst]
+                found = self._outs[inst] = {p: n for p, n in pins.items() if self.dirs[master].get(p) == "OUTPUT"}
+            return found
         master, pins = netlist.insts[inst]
         return {p: n for p, n in pins.items() if self.dirs[master].get(p) == "OUTPUT"}
 
@@ -240,18 +272,47 @@ class Rectifier:
         return (1 if ep.BUFFER.match(fam) or fam == "INV" else 0, 1 if inverted else 0, net)
 
     # RECOMPUTING A CONE WITH PINS OVERRIDDEN
+    def kind_of(self, inst):
+        kind = self._kinds.get(inst)
+        if kind is None:
+            kind = self.final.kind(inst) if inst in self.final.insts else "none"
+            self._kinds[inst] = kind
+        return kind
+
+    def fanout_of(self, inst):
+        loads = self._fanout.get(inst)
+        if loads is None:
+            loads = [load for out in self.outs(self.final, inst).values() for load, _ in self.final.loads.get(out, [])]
+            self._fanout[inst] = loads
+        return loads
+
     def affected(self, overrides):
+        """The base's logic gates behind the pins overridden (the netlist is fixed, so the set
+        behind one gate is kept)."""
+        starts = {inst for inst, _ in overrides}
+        if len(starts) == 1:
+            (inst,) = starts
+            if inst not in self._behind:
+                self._behind[inst] = frozenset(self._affected(starts))
+            return set(self._behind[inst])
+        return self._affected(starts)
+
+    def _affected(self, starts):
         gates = set()
-        queue = [inst for inst, _ in overrides]
+        queue = list(starts)
         while queue:
             inst = queue.pop()
-            if inst in gates or inst not in self.final.insts or self.final.kind(inst) != "logic":
+            if inst in gates or self.kind_of(inst) != "logic":
                 continue
             gates.add(inst)
-            for out in self.outs(self.final, inst).values():
-                for load, _ in self.final.loads.get(out, []):
-                    queue.append(load)
+            queue.extend(self.fanout_of(inst))
         return gates
+
+    def base_affected(self):
+        """The gates behind every pin the patch has overridden so far, kept until the patch changes."""
+        if self._cache[0] != self._version:
+            self._cache = (self._version, self.affected(self.overrides), {})
+        return self._cache[1]
 
     def relit(self, net, overrides, gates, memo):
         """The literal of a final net with some pins reading other literals."""
@@ -291,7 +352,7 @@ class Rectifier:
                 if out in self.final.outputs:
                     found.add(("port", out))
                 for load, pin in self.final.loads.get(out, []):
-                    if self.final.kind(load) in ("register", "gate", "macro"):
+                    if self.kind_of(load) in ("register", "gate", "macro"):
                         found.add((load, pin))
         return found
 
@@ -316,10 +377,16 @@ class Rectifier:
     # SEARCH FOR A POINT OF CHANGE
     def cone_pins(self, inst, pin):
         """Pins in the fan-in cone of an endpoint pin, nearest first, with their depth."""
+        key = (inst, pin, self.search_depth, self.search_pins)
+        if key not in self._cones:
+            self._cones[key] = self._cone_pins(inst, pin)
+        return self._cones[key]
+
+    def _cone_pins(self, inst, pin):
         result = [(0, inst, pin)]
         seen = {self.final.insts[inst][1][pin]}
         level = [self.final.insts[inst][1][pin]]
-        for depth in range(1, SEARCH_DEPTH + 1):
+        for depth in range(1, self.search_depth + 1):
             following = []
             for net in level:
                 driver = self.final.driver.get(net)
@@ -331,31 +398,31 @@ class Rectifier:
                         seen.add(source)
                         following.append(source)
             level = following
-            if len(result) > SEARCH_PINS:
+            if len(result) > self.search_pins:
                 break
-        return result[:SEARCH_PINS]
+        return result[:self.search_pins]
 
-    def search(self, context, what, endpoint, goal, term, forms, fixed, care=1, passes=(False, True)):
+    def search(self, context, what, endpoint, goal, term, forms, fixed, care=1, passes=(False, True), also=()):
         """The nearest pin of the endpoint's cone where one gate with the term makes the endpoint
         reach its goal literal, with no endpoint outside `fixed` changing. Where none does, the
         gate that drives such a pin is copied for that pin alone, with the term at one of its
         inputs. Returns depth, pin, form, literal and the copied gate's input (or None)."""
         for cloning in passes:
-            found = self.search_pass(context, what, endpoint, goal, term, forms, fixed, care, cloning)
+            found = self.search_pass(context, what, endpoint, goal, term, forms, fixed, care, cloning, also)
             if found:
                 return found
         raise Fail(f"context {context}: no point of change found for {what} at {endpoint[0]}/{endpoint[1]}")
 
-    def search_pass(self, context, what, endpoint, goal, term, forms, fixed, care, cloning):
+    def search_pass(self, context, what, endpoint, goal, term, forms, fixed, care, cloning, also=()):
         inst, pin = endpoint
         care_sig = self.sim.sig(care)
         goal_sig = self.sim.sig(goal) & care_sig
         survivors = []
         before = {}
-        base_gates = self.affected(self.overrides)
+        base_gates = self.base_affected()
         base_memo = {}
         for depth, g, p in self.cone_pins(inst, pin):
-            logic_gate = g in self.final.insts and self.final.kind(g) == "logic"
+            logic_gate = self.kind_of(g) == "logic"
             own_gates = self.affected({(g, p): 0}) if logic_gate else set()
             options = []
             if not cloning:
@@ -384,10 +451,19 @@ class Rectifier:
                 value = self.pin_literal(inst, pin, trial, gates, memo)
                 if self.sim.sig(value) & care_sig != goal_sig:
                     continue
-                # No other endpoint may change.
+                # Endpoints of `also` reach their goals too, and no other endpoint may change.
                 reached = self.endpoints_reached(own_gates, []) if logic_gate else {(g, p)}
                 ok = True
                 others = []
+                for a_inst, a_pin, a_goal in also:
+                    after = self.pin_literal(a_inst, a_pin, trial, gates, memo)
+                    if self.sim.sig(after) != self.sim.sig(a_goal):
+                        ok = False
+                        break
+                    if after != a_goal:
+                        others.append(self.aig.xor(after, a_goal))
+                if not ok:
+                    continue
                 for e_inst, e_pin in reached:
                     if (e_inst, e_pin) == (inst, pin) or (e_inst, e_pin) in fixed:
                         continue
@@ -417,15 +493,14 @@ class Rectifier:
         return None
 
     def search_net(self, context, what, endpoint, goal, net, term, form):
-        """Pins of the endpoint's cone that read a given net, gate by gate: the smallest set of
-        gates (up to three) whose pins on the net, read through one new gate with the term,
+        """Pins of logic gates that read a given net, gate by gate: the smallest set of gates (up
+        to four, or all of them) whose pins on the net, read through one new gate with the term,
         make the endpoint reach its goal with no other endpoint changing. Returns the pins."""
         import itertools
         inst, pin = endpoint
-        cone = {(g, p) for _, g, p in self.cone_pins(inst, pin)}
         units = defaultdict(list)
-        for g, p in cone:
-            if g in self.final.insts and self.final.insts[g][1].get(p) == net and (g, p) not in self.overrides:
+        for g, p in self.final.loads.get(net, []):
+            if g in self.final.insts and self.final.kind(g) == "logic" and (g, p) not in self.overrides:
                 units[g].append((g, p))
         keys = sorted(units)
         x = self.lit(net)
@@ -434,7 +509,8 @@ class Rectifier:
         base_gates = self.affected(self.overrides)
         base_memo = {}
         survivors = []
-        for size in (1, 2, 3):
+        sizes = sorted({size for size in (1, 2, 3, 4) if size <= len(keys)} | {len(keys)})
+        for size in sizes:
             for group in itertools.combinations(keys, size):
                 pins = [pin_ for key in group for pin_ in units[key]]
                 trial = dict(self.overrides)
@@ -585,6 +661,10 @@ class Rectifier:
             term_net = self.gate("INV", [term_net], context, f"term of {what}")
             family = "AND2" if form[0] == "and" else "OR2"
         out = self.gate(family, [old, term_net], context, what)
+        term_value = self.expression_literal(term_expression) ^ (1 if form[1] else 0)
+        want = self.aig.conj(self.lit(old), term_value) if form[0] == "and" else self.aig.disj(self.lit(old), term_value)
+        if self.sim.sig(self.lit(out)) != self.sim.sig(want):
+            raise Fail(f"context {context}: the new gate at {g}/{p} for {what} does not give its form")
         self.load_moves.append((g, p, out))
         self.overrides[(g, p)] = self.lit(out)
         self._version += 1
@@ -676,6 +756,7 @@ class Rectifier:
         self.kg_op = found[("kill_gpa",)]
         self.killed_op = {c: found[(c, "killed")] for c in contexts}
         rst_op = ("op",) + found[("rst",)]
+        self.found_rst = found[("rst",)]
 
         # RESTART FLOPS: their QN nets now; the flops are placed below.
         not_r = {}
@@ -687,12 +768,36 @@ class Rectifier:
         self.restart_qn = not_r
 
         # 1. Finish requests, first for every context: the grant of one reads those of the others.
+        #    Synthesis may have kept more than one net of a finish request (or its complement)
+        #    for different loads: each that still carries the old function once the first is
+        #    gated is gated at its own driver too.
+        copies = {}
+        pairs = []
+        for c in contexts:
+            literal = self.probe_literal(c, "p_fr")
+            signature = self.sim.sig(literal)
+            for inverted, key in ((False, signature), (True, signature ^ self.sim.mask)):
+                for net in self.index.get(key, []):
+                    if net == found[(c, "p_fr")][0]:
+                        continue
+                    value = self.fl.literal[net] ^ (1 if inverted else 0)
+                    pairs.append((c, net, inverted, self.aig.xor(value, literal)))
+        proved = self.prove([pair[3] for pair in pairs], "finish_request_copies") if pairs else set()
+        for index, (c, net, inverted, _) in enumerate(pairs):
+            if index in proved:
+                copies.setdefault(c, []).append((net, inverted))
         for c in contexts:
             net, inverted = found[(c, "p_fr")]
+            old = self.fl.literal[net] ^ (1 if inverted else 0)
             self.rectify_driver(net, inverted, not_r[c], c, "finish request gated by ~restart")
+        for c in contexts:
+            old = self.probe_literal(c, "p_fr")
+            for net, inverted in sorted(copies.get(c, [])):
+                if self.sim.sig(self.lit(net) ^ (1 if inverted else 0)) == self.sim.sig(old):
+                    self.rectify_driver(net, inverted, not_r[c], c, "finish request (a copy) gated by ~restart")
 
         self.restart = {}
-        for c in contexts:
+        for c in (self.only if self.only is not None else contexts):
             ctx = f"u_walk.g_ctx[{c}]"
             op = {name: ("op",) + found[(c, name)] for name in names + ("p_root_en",)}
             nr = ("op", not_r[c], False)
@@ -712,14 +817,14 @@ class Rectifier:
             try:
                 found_point = self.search(c, "keep mask", killed_d, goal, self.lit(g2_net), [("or", False), ("and", True)], set())
                 depth, g, p, form, _, clone = found_point
-                self.apply_point(g, p, form, g2_op if not form[1] else ("not", g2_op), c, "keep mask [20:12] or guest_2mb", clone)
+                self.apply_point(g, p, form, g2_op, c, "keep mask [20:12] or guest_2mb", clone)
                 self.record(c, "keep mask [20:12]", g, p, form, depth, clone)
             except Fail:
                 # The base split the mask's terms: each of its pins on has_result reads has_result | guest_2mb.
                 hr_net, hr_inv = found[(c, "p_has_result")]
                 form = ("or", False) if not hr_inv else ("and", True)
                 pins = self.search_net(c, "keep mask", killed_d, goal, hr_net, self.lit(g2_net), form)
-                g2_used = g2_op if not form[1] else ("not", g2_op)
+                g2_used = g2_op
                 term_net, term_inv = self.realize_polar(g2_used, c, "term of keep mask")
                 if term_inv:
                     term_net = self.gate("INV", [term_net], c, "term of keep mask")
@@ -738,7 +843,7 @@ class Rectifier:
             root = op["p_root_en"]
             depth, g, p, form, _, clone = self.search(c, "final_page", fp_d, goal, self.expression_literal(root),
                                                [("and", True), ("or", False)], set())
-            self.apply_point(g, p, form, root if not form[1] else ("not", root), c, "final_page cleared in S_TABLE", clone)
+            self.apply_point(g, p, form, root, c, "final_page cleared in S_TABLE", clone)
             self.record(c, "final_page next state", g, p, form, depth, clone)
 
             # 4. killed's hold term: a restarting walk whose read has returned is no longer killed.
@@ -750,21 +855,61 @@ class Rectifier:
             care = aig.conj(killed_lit, self.expression_literal(term_k)) ^ 1
             depth, g, p, form, _, clone = self.search(c, "hold term", killed_d, goal_full, self.expression_literal(hold),
                                                [("and", False), ("or", True)], set(), care=care)
-            self.apply_point(g, p, form, hold if not form[1] else ("not", hold), c, "killed held unless restart & ~pend", clone)
+            self.apply_point(g, p, form, hold, c, "killed held unless restart & ~pend", clone)
             self.record(c, "hold term of killed", g, p, form, depth, clone)
 
             # 5. The kill term: a restarting walk is also killed by domain or IOVA range. Where the
             #    base has the match without killed's term, that net takes (~killed | restart & ~kill_gpa);
             #    else ~killed's pin takes | restart & ~kill_gpa.
             alive = ("or", ("not", op["killed"]), term_k)
-            try:
-                depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(alive),
-                                                          [("and", False)], set(), passes=(False,))
-                self.apply_point(g, p, form, alive, c, "kill term or restart & ~kill_gpa", clone)
-            except Fail:
-                depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(term_k),
-                                                          [("or", False), ("and", True)], set())
-                self.apply_point(g, p, form, term_k if not form[1] else ("not", term_k), c, "kill term or restart & ~kill_gpa", clone)
+            # Where a pin of killed's cone reads the old kill_here (with the new keep mask), or the
+            # match without killed, the kill term is searched for at or below that pin, with the
+            # new kill_here as its goal: the restart flop then reads that net.
+            self.kill_pin = None
+            pre, new_kill, bare = self.kill_goals(c)
+            kill_at = self.kill_pin_of(c, killed_d, pre)
+            if kill_at is None:
+                kill_at = self.kill_pin_of(c, killed_d, bare)
+            if kill_at is not None:
+                kg_inst, kg_pin, kg_inv = kill_at
+                target_pin = (kg_inst, kg_pin)
+                goal_pin = new_kill ^ (1 if kg_inv else 0)
+                try:
+                    try:
+                        depth, g, p, form, _, clone = self.search(c, "kill term", target_pin, goal_pin, self.expression_literal(alive),
+                                                                  [("and", False), ("or", True)], {killed_d}, passes=(False,),
+                                                                  also=[killed_d + (goal_full,)])
+                        self.apply_point(g, p, form, alive, c,
+                                         "kill term or restart & ~kill_gpa", clone)
+                    except Fail:
+                        depth, g, p, form, _, clone = self.search(c, "kill term", target_pin, goal_pin, self.expression_literal(term_k),
+                                                                  [("or", False), ("and", True)], {killed_d},
+                                                                  also=[killed_d + (goal_full,)])
+                        self.apply_point(g, p, form, term_k, c,
+                                         "kill term or restart & ~kill_gpa", clone)
+                except Fail:
+                    kill_at = None
+                else:
+                    now = self.current(*killed_d)
+                    if self.sim.sig(now) != self.sim.sig(goal_full) or (now != goal_full and not self.prove([aig.xor(now, goal_full)], f"killed_{c}")):
+                        raise Fail(f"context {c}: the kill term at {g}/{p} leaves killed's input unlike the ECO netlist")
+                    moved = [out for inst_, pin_, out in self.load_moves if (inst_, pin_) == target_pin]
+                    kill_net = moved[-1] if moved else self.final.insts[kg_inst][1][kg_pin]
+                    value = self.lit(kill_net) ^ (1 if kg_inv else 0)
+                    if value != new_kill and not self.prove([aig.xor(value, new_kill)], f"kill_here_{c}"):
+                        raise Fail(f"context {c}: {kill_net} does not carry the new kill_here")
+                    self.kill_pin = (kill_net, kg_inv)
+                    self.points.append(f"{c}\tkill_here\t{kg_inst}/{kg_pin}\tnet {kill_net} "
+                                       f"({'complement' if kg_inv else 'true'}), read by the restart flop's next state")
+            if kill_at is None:
+                try:
+                    depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(alive),
+                                                              [("and", False)], set(), passes=(False,))
+                    self.apply_point(g, p, form, alive, c, "kill term or restart & ~kill_gpa", clone)
+                except Fail:
+                    depth, g, p, form, _, clone = self.search(c, "kill term", killed_d, goal_full, self.expression_literal(term_k),
+                                                              [("or", False), ("and", True)], set())
+                    self.apply_point(g, p, form, term_k, c, "kill term or restart & ~kill_gpa", clone)
             self.record(c, "kill term", g, p, form, depth, clone)
             kill_gate = g
 
@@ -777,9 +922,13 @@ class Rectifier:
                 line = ("op",) + found[("fill_done_ctx", bit)]
                 decode = ("and", decode, line if (c >> bit) & 1 else ("not", line))
             fill_done_here = ("and", decode, ("and", ("and", s0, s1), s2))
+            # Where the base has no net of the finish grant, the term goes without it: the grant
+            # reads the finish request, which ~restart now gates. The search's proof decides.
             overrides = None
-            if (c, "p_fg") in found and (c, "p_start") in found:
-                overrides = ("or", ("or", ("op",) + found[(c, "p_fg")], ("op",) + found[(c, "p_start")]), fill_done_here)
+            if (c, "p_start") in found:
+                overrides = ("or", ("op",) + found[(c, "p_start")], fill_done_here)
+                if (c, "p_fg") in found:
+                    overrides = ("or", ("op",) + found[(c, "p_fg")], overrides)
             arm_net = full_net = None
             for bit, forms in ((0, [("or", False), ("and", True)]), (1, [("and", True), ("or", False)]),
                                (2, [("and", True), ("or", False)])):
@@ -792,25 +941,186 @@ class Rectifier:
                     depth, g, p, form, _, clone = self.search(c, f"state[{bit}]", sd, goal, self.lit(arm_net), forms, set())
                 except Fail:
                     if overrides is None:
-                        raise Fail(f"context {c}: the restart arm needs the finish grant and start, which are not found")
+                        raise Fail(f"context {c}: the restart arm needs the walk's start, which is not found")
                     if full_net is None:
                         full_net = self.realize(("and", rst_op, ("and", arm, ("not", overrides))), c, "rst & restart & ~pend & no override")
                     term_net = full_net
                     depth, g, p, form, _, clone = self.search(c, f"state[{bit}] with overrides", sd, goal,
                                                                self.lit(full_net), forms, set())
                 term_op = ("op", term_net, False)
-                self.apply_point(g, p, form, term_op if not form[1] else ("not", term_op), c,
+                self.apply_point(g, p, form, term_op, c,
                                  f"restart arm of state[{bit}]", clone)
                 self.record(c, f"restart arm of state[{bit}]", g, p, form, depth, clone)
 
             # 7. The restart flop's next state: rst & (kill_here ? kill_gpa & guest_2mb : restart & pend).
-            kill_net, kill_inv = self.kill_here_net(c, kill_gate, killed_d)
+            if self.kill_pin is not None:
+                kill_net, kill_inv = self.kill_pin
+            else:
+                kill_net, kill_inv = self.kill_here_net(c, kill_gate, killed_d)
             k = ("op", kill_net, kill_inv)
             nxt = ("and", rst_op, ("or", ("and", k, ("and", kg, g2_op)), ("and", ("not", k), ("and", r, op["pend"]))))
             d_net = self.realize(nxt, c, "restart next state")
             self.restart[c] = (restart_keys[c], not_r[c], d_net)
             self.points.append(f"{c}\trestart next state\t{restart_keys[c]}/D\tkill_here from net {kill_net}")
             print(f"eco_rectify: context {c}: {sum(1 for cell in self.cells.values() if cell[3] == c)} gates")
+        if self.only is None:
+            self.rectify_rest()
+
+    def differing(self):
+        """Endpoint pins behind the patch whose function differs from the ECO netlist's, by simulation."""
+        gates = self.base_affected()
+        memo = self._cache[2]
+        reached = self.endpoints_reached(gates, [pin for pin in self.overrides
+                                                 if self.kind_of(pin[0]) in ("register", "gate", "macro")])
+        wrong = []
+        for inst, pin in sorted(reached):
+            if inst == "port":
+                goal = self.el.literal.get(pin)
+                value = self.relit(pin, self.overrides, gates, memo)
+            else:
+                goal = self.target(inst, pin, self.el)
+                value = self.pin_literal(inst, pin, self.overrides, gates, memo)
+            if goal is not None and self.sim.sig(value) != self.sim.sig(goal):
+                wrong.append((inst, pin, goal, value))
+        return wrong
+
+    def rectify_rest(self):
+        """Registers outside the walk contexts whose next state changed in terms of the base's
+        nets: their logic reads a finish request's function inside merged gates, not through
+        the gated net. Each takes ~restart of the context that the difference shows, at the
+        nearest pin of its cone that gives its ECO function; the others that differ may change
+        along with it, no other endpoint may."""
+        for _ in range(64):
+            wrong = self.differing()
+            if not wrong:
+                return
+            inst, pin, goal, value = wrong[0]
+            diff = self.sim.sig(goal) ^ self.sim.sig(value)
+            best = None
+            for c, qn in self.restart_qn.items():
+                r_sig = self.sim.sig(self.literal_of[qn] ^ 1)
+                if diff & r_sig == diff:
+                    best = c
+                    break
+            if best is None:
+                raise Fail(f"{inst}/{pin} differs from the ECO netlist where no one restart flop is set")
+            fixed = {(i, p) for i, p, _, _ in wrong}
+            term = self.literal_of[self.restart_qn[best]]
+            g, p, form, before, after = self.greedy_point(best, wrong)
+            self.apply_point(g, p, form, ("op", self.restart_qn[best], False), best,
+                             f"the finish request's function gated by ~restart", None)
+            self.record(best, "finish request's function outside its net", g, p, form, 0, None)
+            print(f"eco_rectify: {len(wrong)} endpoints differ (walk context {best}, {before} patterns); "
+                  f"~restart at {g}/{p} leaves {after}")
+        raise Fail("endpoints outside the contexts still differ after 64 changes")
+
+    def greedy_point(self, context, wrong):
+        """The pin that most lessens how far the differing endpoints are from the ECO netlist when
+        it reads x & ~restart (or x | restart), with no other endpoint changing by simulation:
+        among the pins that both read the context's state and feed a differing endpoint. The
+        whole patch is proved at the end."""
+        mask = self.sim.mask
+        goals = {(i, p): self.sim.sig(goal) for i, p, goal, _ in wrong}
+        start = sum(bin(self.sim.sig(value) ^ goals[(i, p)]).count("1") for i, p, _, value in wrong)
+        # Logic behind the context's state registers.
+        sources = set()
+        for bit in range(3):
+            key = f"u_walk.g_ctx[{context}].state[{bit}]"
+            for out in self.outs(self.final, self.final_points[key]).values():
+                sources.add(out)
+        ahead = set()
+        queue = [load for net in sources for load, _ in self.final.loads.get(net, [])]
+        while queue:
+            inst = queue.pop()
+            if inst in ahead or self.kind_of(inst) != "logic":
+                continue
+            ahead.add(inst)
+            queue.extend(self.fanout_of(inst))
+        candidates = []
+        seen = set()
+        self.search_depth, self.search_pins = REST_DEPTH, REST_PINS
+        try:
+            for inst, pin, _, _ in wrong:
+                for depth, g, p in self.cone_pins(inst, pin):
+                    if (g, p) in seen or (g, p) in self.overrides or g not in ahead:
+                        continue
+                    seen.add((g, p))
+                    candidates.append((g, p))
+        finally:
+            self.search_depth, self.search_pins = SEARCH_DEPTH, SEARCH_PINS
+        term = self.literal_of[self.restart_qn[context]]
+        base_gates = self.base_affected()
+        base_memo = {}
+        before_cache = {}
+        best = None
+        for g, p in candidates:
+            x = self.pin_literal(g, p, self.overrides, base_gates, base_memo)
+            own = self.affected({(g, p): 0})
+            reached = self.endpoints_reached(own, [])
+            for form in (("and", False), ("or", True)):
+                a = term ^ (1 if form[1] else 0)
+                new = self.aig.conj(x, a) if form[0] == "and" else self.aig.disj(x, a)
+                trial = dict(self.overrides)
+                trial[(g, p)] = new
+                gates = base_gates | own
+                memo = {}
+                ok = True
+                remaining = start
+                for e_inst, e_pin in reached:
+                    if e_inst == "port":
+                        after = self.relit(e_pin, trial, gates, memo)
+                    else:
+                        after = self.pin_literal(e_inst, e_pin, trial, gates, memo)
+                    if (e_inst, e_pin) in goals:
+                        old_bits = bin(self.sim.sig(self.current(e_inst, e_pin)) ^ goals[(e_inst, e_pin)]).count("1") \
+                            if (e_inst, e_pin) not in before_cache else before_cache[(e_inst, e_pin)]
+                        before_cache[(e_inst, e_pin)] = old_bits
+                        remaining += bin(self.sim.sig(after) ^ goals[(e_inst, e_pin)]).count("1") - old_bits
+                        continue
+                    if (e_inst, e_pin) not in before_cache:
+                        before_cache[(e_inst, e_pin)] = self.sim.sig(
+                            self.relit(e_pin, self.overrides, base_gates, base_memo) if e_inst == "port"
+                            else self.pin_literal(e_inst, e_pin, self.overrides, base_gates, base_memo))
+                    if self.sim.sig(after) != before_cache[(e_inst, e_pin)]:
+                        ok = False
+                        break
+                if ok and remaining < start and (best is None or remaining < best[4]):
+                    best = (g, p, form, start, remaining)
+        if best is None:
+            raise Fail(f"context {context}: no pin lessens the difference of {len(wrong)} endpoints "
+                       f"({len(candidates)} pins tried)")
+        return best
+
+    def kill_goals(self, context):
+        """The old kill_here with the new keep mask, and the new kill_here, from the probes."""
+        c = context
+        pl = lambda name: self.probe_literal(c, name)
+        aig = self.aig
+        g2 = self.lit(self.g2_of(c))
+        lo_ok = aig.disj(aig.disj(pl("p_has_result"), g2), pl("p_gpa_lo"))
+        gpa = aig.conj(aig.conj(self.kill_gpa, pl("p_gpa_exposed")), aig.conj(pl("p_gpa_hi"), lo_ok))
+        bare = aig.conj(pl("p_p"), aig.conj(pl("p_dom_eq"), aig.disj(pl("p_m0"), gpa)))
+        killed = self.register_literal(f"u_walk.g_ctx[{c}].killed") ^ 1
+        restart = self.register_literal(f"u_walk.g_ctx[{c}].restart") ^ 1
+        alive = aig.disj(killed ^ 1, aig.conj(restart, self.kill_gpa ^ 1))
+        return aig.conj(bare, killed ^ 1), aig.conj(bare, alive), bare
+
+    def kill_pin_of(self, context, killed_d, pre):
+        """The nearest pin of killed's cone whose net carries a function (the old kill_here with
+        the new keep mask, or the match without killed), proved: (inst, pin, inverted), or None."""
+        pre_sig = self.sim.sig(pre)
+        options = []
+        for depth, g, p in self.cone_pins(*killed_d):
+            if (g, p) in self.overrides:
+                continue
+            value = self.lit(self.final.insts[g][1][p])
+            for inverted in (False, True):
+                if self.sim.sig(value ^ inverted) == pre_sig:
+                    options.append((g, p, inverted, self.aig.xor(value ^ inverted, pre)))
+        for g, p, inverted, miter in options[:8]:
+            if self.prove([miter], f"kill_pin_{context}"):
+                return (g, p, inverted)
+        return None
 
     def kill_here_net(self, context, kill_gate, killed_d):
         """The net that carries the new kill_here: at the output of the gate that took the kill
@@ -841,6 +1151,26 @@ class Rectifier:
         for net, inverted, miter in candidates[:8]:
             if self.prove([miter], f"kill_here_{c}"):
                 return (net, inverted)
+        # A net of the cone that gives the new kill_here once ANDed with (~killed | restart & ~kill_gpa):
+        # the kill term's own net where it went in below the killed term, or the match without it.
+        alive_sig = self.sim.sig(alive)
+        gated = []
+        for depth, g, p in self.cone_pins(*killed_d):
+            if (g, p) in self.overrides:
+                continue
+            net = self.final.insts[g][1][p]
+            value = self.lit(net)
+            for inverted in (False, True):
+                if self.sim.sig(value ^ inverted) & alive_sig == goal_sig:
+                    gated.append((net, inverted, aig.xor(aig.conj(value ^ inverted, alive), goal)))
+        for net, inverted, miter in gated[:8]:
+            if self.prove([miter], f"kill_gated_{c}"):
+                nr = ("op", self.restart_qn[c], False)
+                alive_expr = ("or", ("not", ("op",) + self.killed_op[c]), ("and", ("not", nr), ("not", ("op",) + self.kg_op)))
+                out = self.realize(("and", ("op", net, inverted), alive_expr), c, "kill_here from a net of the kill term")
+                self.points.append(f"{c}\tkill_here\t{net}\t({'complement' if inverted else 'true'}) & "
+                                   "(~killed | restart & ~kill_gpa) in new gates")
+                return (out, False)
         # A net that carries the kill term's match without its killed term: the new kill_here is
         # that net & (~killed | restart & ~kill_gpa), in new gates.
         bare = aig.conj(pl("p_p"), match)
@@ -861,6 +1191,46 @@ class Rectifier:
                 out = self.realize(("and", ("op", net, inverted), alive_expr), c, "kill_here from the match and killed")
                 self.points.append(f"{c}\tkill_here\t{net}\tthe match without killed ({'complement' if inverted else 'true'}), "
                                    "and new gates for (~killed | restart & ~kill_gpa)")
+                return (out, False)
+        # A product of two or three pins of one gate near killed's input (the pins as they read
+        # now) that carries the new kill_here, alone or with the reset's term, which the restart
+        # flop's next state has as well.
+        import itertools
+        rst = self.lit(self.found_rst[0]) ^ (1 if self.found_rst[1] else 0)
+        targets = {goal_sig: goal, self.sim.sig(aig.conj(rst, goal)): aig.conj(rst, goal)}
+        seen = set()
+        products = []
+        gates_now = self.base_affected()
+        for depth, g, p in self.cone_pins(*killed_d):
+            if depth > 4 or g in seen or self.kind_of(g) != "logic":
+                continue
+            seen.add(g)
+            pins = []
+            for pin in self.ins(self.final, g):
+                moved = [out for inst_, pin_, out in self.load_moves if (inst_, pin_) == (g, pin)]
+                net = moved[-1] if moved else self.final.insts[g][1][pin]
+                value = self.pin_literal(g, pin, self.overrides, gates_now, {})
+                pins.append((net, value, self.sim.sig(value)))
+            for size in (2, 3):
+                for group in itertools.combinations(pins, size):
+                    for flips in itertools.product((0, 1), repeat=size):
+                        sig = self.sim.mask
+                        for (net, value, vsig), flip in zip(group, flips):
+                            sig &= vsig ^ (self.sim.mask if flip else 0)
+                        if sig in targets:
+                            literal = 1
+                            for (net, value, vsig), flip in zip(group, flips):
+                                literal = aig.conj(literal, value ^ flip)
+                            products.append(([(net, bool(flip)) for (net, _, _), flip in zip(group, flips)],
+                                             aig.xor(literal, targets[sig]), g))
+        for operands, miter, g in products[:8]:
+            if self.prove([miter], f"kill_product_{c}"):
+                expression = ("op", operands[0][0], operands[0][1])
+                for net, inverted in operands[1:]:
+                    expression = ("and", expression, ("op", net, inverted))
+                out = self.realize(expression, c, "kill_here as a product of pins")
+                self.points.append(f"{c}\tkill_here\t{g}\tthe product of its inputs "
+                                   + " & ".join(("~" if inv else "") + net for net, inv in operands))
                 return (out, False)
         # The new gate of the kill term itself.
         for name, cell in self.cells.items():
@@ -960,6 +1330,11 @@ class Rectifier:
         by_context = defaultdict(list)
         for name, cell in self.cells.items():
             by_context[cell[3]].append(name)
+        self.ctx_flops = defaultdict(list)
+        for name in self.final.insts:
+            match = re.match(r"u_walk\.g_ctx\[(\d+)\]\.", name)
+            if match and self.kind_of(name) == "register":
+                self.ctx_flops[int(match.group(1))].append(name)
         self.context_x = {}
         for c, names in sorted(by_context.items()):
             xs = [comps[n][1] for n in self.ctx_flops[c] if n in comps]
@@ -1023,6 +1398,10 @@ class Rectifier:
                     miters.append(self.aig.xor(value, goal))
                     names.append(f"{name}/{pin}")
         for port in self.final.outputs:
+            # The scan outputs are tied low in the synthesized netlists and driven by the chains
+            # in the final one; the equivalence check leaves them out too (--without scan_out).
+            if port.startswith("scan_out"):
+                continue
             goal = self.el.literal.get(port)
             value = self.relit(port, self.overrides, gates, memo)
             if goal is not None and self.sim.sig(value) != self.sim.sig(goal):
@@ -1113,10 +1492,14 @@ def main():
     parser.add_argument("--probe", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--contexts", help="a trial on these walk contexts alone (comma-separated); the patch is not written")
     args = parser.parse_args()
     pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
     rectifier = Rectifier(args)
     rectifier.run()
+    if rectifier.only is not None:
+        print(f"eco_rectify: trial on contexts {args.contexts} ends here; no patch written")
+        return 1
     rectifier.finish()
     return 0
 

@@ -224,49 +224,54 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on route-06, and release 1.0 hands off that build, eco-02. ``make eco-handoff``
-writes its views in the same form into ``build/handoff-eco/``. Its outline, pins, pin order,
-obstructions, supply straps and macros are those of route-06, and its ``ptw.lef`` and
-``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
-place but the 3,753 that the patch removes. The figures below were measured on eco-02 (commit
-db23421).
+laid out as an ECO on route-06. Release 1.0 handed off eco-02. Release 1.1 is to hand off eco-03,
+the same RTL change put in at its rectification points: 1,333 gates and 23 restart flops in the ECO
+strip under the splinter band and in the band's channels, 525 repair buffers along the new nets, 10
+spares used and their 10 ties removed; no other cell of the base is removed, moved or resized
+(*eco-03*, runs/eco-03.rst). ``make eco-handoff`` writes its views in the same form into
+``build/handoff-eco/``. Its outline, pins, pin order, obstructions, supply straps and macros are
+those of route-06, and its ``ptw.lef`` and ``ptw_pins.txt`` are byte for byte the base's. Sign-off's
+frozen check holds every cell of the base in place but the 10 ties that
+``signoff/ptw-eco-removed.toml`` lists. The figures below were measured on eco-03 (commit 9e6ee63);
+the fresh-clone release run of 1.1 has not been made, so these files are not yet a release.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  160,859,190 2786eaeb2b992d4d
+``ptw.gds``                  157,492,886 55d875ff96123799
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,507,834   08d6c89ccd2b08c9
-``ptw_FF.lib``               1,647,316   1a3f6c5f060ccd2a
-``ptw_FF.spef``              123,713,814 64bb87d91e42a794
-``ptw_SS.lib``               1,639,700   f502ba751e809da7
-``ptw_SS.spef``              123,713,814 64bb87d91e42a794
-``ptw_clock_latency_FF.txt`` 319         2668569bf25f3e04
-``ptw_clock_latency_SS.txt`` 319         a1697c9b0b69b57e
-``ptw_func.sdc``             7,930       791dc11b1f3d9140
-``ptw_pg.v``                 11,709,894  c2bdcd84e707d496
+``ptw.v``                    9,450,363   b1347d2e277e82fc
+``ptw_FF.lib``               1,649,705   97d9b919963b84dd
+``ptw_FF.spef``              125,668,826 eb03481c28f01367
+``ptw_SS.lib``               1,640,886   99cf2fbfce06299c
+``ptw_SS.spef``              125,668,826 eb03481c28f01367
+``ptw_clock_latency_FF.txt`` 319         520cd0231eda6ae0
+``ptw_clock_latency_SS.txt`` 319         a6c8cf47daede555
+``ptw_func.sdc``             7,910       44566093b25968d6
+``ptw_pg.v``                 11,657,763  b871e08105c88ad8
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,921       d29b49fe85fe78a0
+``ptw_shift.sdc``            7,761       2be37f3e29079311
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- The clock latency moves by under 4 ps. At SS ``core_clk`` reaches its 10,852 flops between 294.4
-  and 400.3 ps (mean 341.9), and at FF between 170.2 and 237.1 ps (mean 202.9). The SRAMs and
-  ``cfg_clk`` are within 1 ps of the base.
-- The constraint views name other reference registers: ``u_walk.g_ctx[14].htable[43]$_DFFE_PP_/CLK``
-  in func and ``u_walk.g_ctx[10].state[1]$_DFFE_PP_/CLK`` in shift for ``core_clk``, and
+- The clock latency moves by under 4 ps against eco-02. At SS ``core_clk`` reaches its 10,852 flops
+  between 296.1 and 404.2 ps (mean 343.3), and at FF between 170.3 and 238.1 ps (mean 203.7). The
+  SRAMs and ``cfg_clk`` are as in the latency files.
+- The constraint views name other reference registers: ``u_walk.g_ctx[22].glevel[1]$_DFFE_PP_/CLK``
+  in func and ``u_inv.head_dom[1]$_DFFE_PP_/CLK`` in shift for ``core_clk``, and
   ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK`` for ``cfg_clk`` in both. The budgets are the same.
-- The 23 restart flops of the change are scan flops. Each stands in the chain just ahead of the
-  nearest base flop on its clock, so chains 0 to 6 hold 1,545, 1,551, 1,557, 1,550, 1,545, 1,545 and
-  1,544 flops (11,093 in all with chain 7). Chains 0, 1, 2, 4 and 5 invert, and 3, 6 and 7 do not.
-  ``make eco-checks`` shifts a pattern through all eight.
+- The 23 restart flops of the change are scan flops, on two clock leaves near the strip
+  (``clknet_leaf_133_core_clk`` and ``clknet_leaf_175_core_clk``, whose worst sink slew at TT rose
+  from 22.3 and 23.0 ps to 43.1 and 37.5 ps). Each stands in the chain just ahead of the nearest base
+  flop on its clock; the chains hold 11,093 flops in all, and the scan check shifts a pattern through
+  all eight.
 
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. The die should take eco-02's
-  hand-off, whose status is in the README.
+- The late change is a patch on this layout, so two builds exist. Until release 1.1 is made, the
+  signed-off release of the late change is eco-02 (release 1.0); the README gives the status.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.

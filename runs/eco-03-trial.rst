@@ -2,6 +2,7 @@ eco-03 trial: the late change at its rectification points
 ==========================================================
 
 Not landed as a layout. This record says what the trial tried, how far it got and what stopped it.
+The work it left open was finished in eco-03 (runs/eco-03.rst).
 The ECO build is still eco-02 (runs/eco-02.rst), and release 1.0 (commit 6007285) is unchanged.
 
 What was tried

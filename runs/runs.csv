@@ -20,3 +20,5 @@ eco-02,db23421,eco,54.9,0.0,3.1,0,0,9937.7
 signoff-eco-02,db23421,signoff,76.6,0.0,6.6,0,0,9937.7
 release-1.0-ptw,b8f2856,signoff,88.3,0.0,5.8,0,0,9794.7
 release-1.0-ptw-eco,b8f2856,signoff,76.6,0.0,6.6,0,0,9937.7
+eco-03,9e6ee63,eco,32.5,0.0,2.5,534,0,9943.3
+signoff-eco-03,9e6ee63,signoff,57.0,0.0,5.8,0,0,9943.3

@@ -37,6 +37,13 @@ b8f2856 with an empty build folder (runs/release-1.0.rst).
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` (runs/mutants-02.rst, runs/eco-bench-01.rst) |
 | Scan shift | every chain, full scan | 8 chains, 11,070 flops | 8 chains, 11,093 flops | `make scan-check`, `make eco-checks` |
 
+The ptw-eco column is release 1.0's eco-02. The landed commit builds the late change as eco-03, the
+ECO at its rectification points (release 1.1, not yet released): its recorded whole sign-off
+(signoff-eco-03, commit 9e6ee63) ended in SIGNOFF PASS with setup +57.0 ps and hold +5.8 ps (func
+and shift), clock-pin slew 41.6 ps at TT, worst slew 238.4 ps, IR drop 1.37% and 1.30%, 82.4 mW, 100%
+coverage, mutants 29 of 30 and 18 of 20, and every own check passing on its layout
+(runs/eco-03.rst).
+
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%), and the macros' power is the specification's assumed figure added to their
 Liberty power.
@@ -51,11 +58,14 @@ outline that 52% utilization gives at 3:2 is frozen in `flow/outline.tcl`: core 
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range) is an ECO. Its RTL is
 the patch `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`. `make eco-gds`
-synthesizes that copy, works out the patch against the base's netlists and applies it to the routed
-base layout (`flow/eco.tcl`): 5,446 cells added, 3,753 removed, none moved or resized, 22 spares
-used, the 23 new flops on the scan chains (runs/eco-01.rst, runs/eco-02.rst). `signoff/ptw-eco.toml`
-is its own sign-off configuration, with a frozen table that keeps the base's placement, pins, pin
-order and outline.
+synthesizes that copy and a probe copy of the frozen RTL, works out the patch at its rectification
+points against the base's final netlist (`flow/eco_rectify.py`) and applies it to the routed base
+layout (`flow/eco.tcl`). In eco-03 that is 1,333 gates and 23 restart flops in the ECO strip and the
+splinter band's channels, 525 repair buffers, 10 spares used, and 10 base cells removed (the spares'
+ties), none moved or resized (runs/eco-03.rst). The change itself costs 249 gates and 23 flops in the
+walk contexts' module (`make eco-cost`). `signoff/ptw-eco.toml` is its own sign-off configuration,
+with a frozen table that keeps the base's placement, pins, pin order and outline, and takes its
+except list from the generated `signoff/ptw-eco-removed.toml`.
 
 ## Building
 
@@ -96,6 +106,9 @@ Other targets:
 | `make eco-rtl`, `make eco-bench` | the late change's patched copy of the RTL, and the bench on it |
 | `make eco-gds`, `make signoff-eco` | the ECO on the routed base layout, and its proof, own checks and whole sign-off |
 | `make eco-views`, `make eco-checks`, `make eco-handoff` | the ECO's views, the own checks on its layout, its hand-off folder |
+| `make eco-removed`, `make eco-cost` | the patch's removal list into `signoff/`, and the change's cost in the walk contexts alone |
+| `make eco-clock`, `make eco-regions`, `make eco-picture` | the new flops' clock at TT, the added cells by region, `runs/ptw_eco.png` |
+| `make eco-equivalence`, `make eco-equivalence-bad` | the patched netlist against the ECO RTL, and the same on a planted wrong gate |
 | `make ir-split`, `make ir-maps` | the IR drop by layer and the drop maps, from the sign-off's IR files |
 | `make model`, `make eco-model`, `make model-faults` | Murphi models and their broken variants, outside CI |
 | `tb/run_bench.sh` | the bench in Verilator, every run of `tb/runs.txt` |
@@ -129,7 +142,7 @@ Other targets:
 
 Closed: specification, interface and review table; Murphi models, the late change's included; RTL at
 full size; testbench with 12 runs and rule checks inside the block; coverage and mutants above their
-bars on the base and on the late change; the base layout route-06 and the ECO eco-02, each with
+bars on the base and on the late change; the base layout route-06 and the ECOs eco-02 and eco-03, each with
 setup and hold met in both modes, the IR drop at 1.37% and 1.30% of 3%, full scan, and every
 sign-off check passing; the hand-off views of both, compared by the sign-off, with
 `doc/integration.rst`.
@@ -140,20 +153,26 @@ commit b8f2856 (runs/release-1.0.rst). Release 1.0 is commit 6007285, which reco
 from b8f2856 only in this README and in runs/; a clone has no tag for it, so check out 6007285.
 
 Open:
-- The ECO patch is large (3,876 logic cells), because the restart flop feeds the walk's finish
-  arbiter and with it the response and fill paths. Only 22 spare gates were used. None of the
-  patch's logic cells was placed in the ECO strip below the splinter band, and of the repair's
-  buffers 40 were (eco-02). A patch at the rectification points is being written
-  (`flow/eco_probe.py`, `flow/eco_rectify.py`, `make eco-rectify`); it is not part of the build
-  yet and stops at walk context 1 (runs/eco-03-trial.rst). Release 1.1 is not started.
+- Release 1.1 (the late change as eco-03, a small ECO at its rectification points beside the
+  splinter-cache macros, runs/eco-03.rst) is built and signed off by its recorded run
+  (SIGNOFF PASS, 30 passed, signoff-eco-03), but its fresh-clone release run (`make signoff SIGNOFF_FLAGS=--release`,
+  about three hours) has not been made, so release 1.0 (eco-02) stays the released late change.
+- eco-03's patch has 1,333 gates, five times the 249 that the change costs in the walk contexts
+  alone: it is mapped to two-input gates and inverters, and rebuilds some sub-terms that the base
+  holds only inside its own gates. 10 of the 52 spares took gates (all NOR2x1); the inverter and
+  NAND2 spares lie away from the contexts' columns, and 515 of the 525 repair buffers stand outside
+  the strip, along the new nets to the contexts.
+- The 23 restart flops joined two clock leaves near the strip, whose worst sink slew at TT rose from
+  22.3 and 23.0 ps to 43.1 and 37.5 ps (limit 60). Spreading them over more leaves either missed
+  setup or raised the slew further (runs/eco-03.rst).
 - The ECO's new scan links are checked by the scan shift alone. No test pattern set was generated for
   either build.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
   ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
   sign-off's mutant count does not see (runs/mutants-02.rst).
-- Hold at FF is met by 5.8 ps (base) and 6.6 ps (ECO); 4,860 of the base's 7,110 hold buffers stand
+- Hold at FF is met by 5.8 ps (base), 6.6 ps (eco-02) and 5.8 ps (eco-03); 4,860 of the base's 7,110 hold buffers stand
   ahead of scan inputs, which a scan order by clock leaf would remove.
 - The two SPEF views are the same, because the platform has one set of extraction rules. The final
   netlists are built by `make views` and `make eco-views`, not committed.
-- The SRAM clock-pin slew check was not run on the ECO, whose patch leaves the macros' clock nets as
-  they are.
+- The SRAM clock-pin slew check now runs on the ECO too (`make eco-sram-clock`, part of
+  `make eco-checks`): 77.3 ps of 227 on eco-03, as on the base.

@@ -73,7 +73,8 @@ and the same proof on that netlist with the patch's first AND2 (``eco_c0_116``) 
 the first ``axi_arvalid``) but no counterexample trace, and ended ``INCONCLUSIVE (exit 2)``, which the
 wrapper reports as ``no proof (exit 2)``. ``tests/cases/flow/eco_equivalence_bad.expect`` first asked
 for ``no proof (exit 1)``, the base's case, and that run counted as not failing for the expected
-reason; the file now asks for ``no proof (exit 2)``.
+reason; the file now asks for ``no proof (exit 2)``, and ``make eco-equivalence-bad`` from commit 79e5276
+passed with it (``1 passed, 0 failed: the check rejects the bad input``).
 
 Cells removed: only the ties of the 10 spares that took gates. ``flow/eco_rectify.py`` writes that
 list, ``signoff/ptw-eco-removed.toml`` holds it for the sign-off's frozen check, the ECO stage fails
@@ -116,8 +117,8 @@ restart flops, because the equivalence check pairs registers by name.
 
 Clock: each restart flop takes the leaf of the nearest register of core_clk's own tree (not behind
 a clock gate) to its first place in the strip: 11 flops joined ``clknet_leaf_133_core_clk`` and 12
-``clknet_leaf_175_core_clk``. At TT, with the typical views alone loaded (``flow/eco_clock.tcl`` on eco-03 and on route-06, run
-as ``make eco-clock`` runs it):
+``clknet_leaf_175_core_clk``. At TT, with the typical views alone loaded (``make eco-clock``, from commit 79e5276, on eco-03 and
+on route-06):
 
 ====================================== ================= =================
 Figure, TT                             Base              eco-03
@@ -162,8 +163,8 @@ SLVT share                              2.1%           1.8%
 The overflow is that of the incremental global route after repair, near the strip (1,164 after
 placement); detailed routing ended with no marker.
 
-Own checks on eco-03, run from commit 9e6ee63 with the ECO's folder as the layout folder (the steps
-of ``make eco-checks``): the LEF and SDC view checks, the scan shift, the four-state reset check of
+Own checks on eco-03, run first step by step from commit 9e6ee63 while the sign-off ran, then again
+as ``make eco-checks`` from commit 79e5276 (every step passed): the LEF and SDC view checks, the scan shift, the four-state reset check of
 the netlist, the SLVT share, the outline, and the SRAM clock pins (worst slew 77.3 ps of 227 at SS,
 as on the base) all passed. The ECO's LEF and pin order are byte for byte the base's. The ECO's two
 timing models and two SDC views were renewed in ``views/eco``.

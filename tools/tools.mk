@@ -3,6 +3,10 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 # gatesyn tools/synth_unit.tcl OUT_DIR TOP NAME=VALUE RTL_FILES..: one module alone, for counts.
 SYNTHESIZE_UNIT = gatesyn tools/synth_unit.tcl
+# gatesyn tools/synth_patch.tcl OUT_DIR TOP VERILOG: a combinational block mapped for area, for
+# the late change's patch logic.
+SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
+SYNTHESIZE_PATCH_INPUTS = tools/synth_patch.tcl tools/tools.mk
 
 # PLACE AND ROUTE
 # laypnr runs the OpenROAD scripts of flow/, one stage a session. Options of its own that a

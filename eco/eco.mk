@@ -49,14 +49,14 @@ eco-probe:
 
 $(ECO_FLOW_DIR)/patch.stamp: FORCE
 	@$(STAMP) $@ $(ECO_BASE) $(ECO_SYNTH_DIR)/1_synth.v $(ECO_PROBE_DIR)/synth/1_synth.v \
-	    flow/eco_rectify.py flow/eco_patch.py flow/settings.tcl
+	    flow/eco_rectify.py flow/eco_patch.py flow/settings.tcl $(SYNTHESIZE_PATCH_INPUTS)
 
 $(ECO_FLOW_DIR)/eco_patch.tcl: $(ECO_FLOW_DIR)/patch.stamp
 	@echo "== eco patch"
 	@mkdir -p $(ECO_FLOW_DIR)/rectify
 	@$(PYTHON) flow/eco_rectify.py --final $(FLOW_DIR)/7_final.v --def $(FLOW_DIR)/7_final.def \
 	    --probe $(ECO_PROBE_DIR)/synth/1_synth.v --eco $(ECO_SYNTH_DIR)/1_synth.v --out $(ECO_FLOW_DIR)/rectify \
-	    > $(ECO_FLOW_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
+	    --map "$(SYNTHESIZE_PATCH)" > $(ECO_FLOW_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_patch.log; exit 1; }
 	@grep "^eco_rectify" $(ECO_FLOW_DIR)/eco_patch.log
 	@cp $(ECO_FLOW_DIR)/rectify/eco_patch.tcl $(ECO_FLOW_DIR)/rectify/eco_points.txt $(ECO_FLOW_DIR)/rectify/eco_cells.txt \
 	    $(ECO_FLOW_DIR)/rectify/eco_removed.toml $(ECO_FLOW_DIR)/

@@ -26,6 +26,13 @@ while no other register, gate, macro or port changes. The whole patch is then pr
 ECO.v (the ECO RTL synthesized afresh) at every input of a register, clock gate and macro and at
 every output port that it reaches, and at every one that ECO.v changes against the base.
 
+The gates so built (two-input gates and inverters) are then mapped afresh for area onto the
+kit's cells as one combinational block between the base's nets and the nets that base pins
+and the restart flops read (--map: the synthesis command, tools/synth_patch.tcl), and the
+mapped block is proved equal to those gates output by output. An inverter of the mapped block
+on a base net whose complement the base already carries is dropped for that net, proved with
+the whole patch in place.
+
 Where the base kept copies of a finish request, each that still carries the old function is
 gated too. Registers outside the contexts whose inputs then still differ from ECO.v by
 simulation (the response slots, which read the finish pick through merged gates) take ~restart
@@ -33,9 +40,10 @@ at the pin of their cone, ahead of the context's state registers, that most less
 difference with no other input changing; the closing proof covers them.
 
 The new cells go into the ECO strip under the splinter band, each beside the x of its context's
-registers. Spares of the strip (inverters, NAND2 and NOR2) take the new gates of their function
-within 20 um; a spare's tie goes. The restart flops are new cells, named as ECO.v names them so
-that the equivalence check pairs them, and take the clock leaf of the nearest ungated register.
+registers. Spares of the strip (inverters, NAND2, NOR2, AOI21 and AOI22) take the new gates
+of their function within 20 um; a spare's tie goes. The restart flops are new cells, named as
+ECO.v names them so that the equivalence check pairs them, and take the clock leaf of the
+nearest ungated register.
 
 --contexts runs a trial on some contexts alone and writes no patch.
 
@@ -50,6 +58,8 @@ import math
 import pathlib
 import random
 import re
+import shlex
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -65,6 +75,8 @@ SURVIVORS = 64
 REST_DEPTH = 16
 REST_PINS = 6000
 SPARE_REACH = 20.0
+# Probes of sub-terms that the base may hold as nets; where it does not, they are built.
+OPTIONAL = ("p_fg", "p_start", "p_hold", "p_fdh", "p_fdc", "p_s2_host", "p_gsize1")
 STRIP_HEIGHT = 8.64
 ROW = 1.08
 
@@ -174,6 +186,7 @@ class Rectifier:
         self._behind = {}
         self._version = 0
         self.only = None if args.contexts is None else [int(c) for c in args.contexts.split(",")]
+        self.map_command = args.map
 
     # helpers
     def ins(self, netlist, inst):
@@ -739,7 +752,8 @@ class Rectifier:
         for c in contexts:
             for name in names:
                 requests[(c, name)] = self.register_literal(f"u_walk.g_ctx[{c}].{name}") ^ 1
-            for name in ("p_fr", "p_root_en", "p_fg", "p_start", "p_has_result"):
+            for name in ("p_fr", "p_root_en", "p_fg", "p_start", "p_has_result", "p_hold", "p_fdh", "p_fdc",
+                         "p_s2_host", "p_gsize1"):
                 requests[(c, name)] = self.probe_literal(c, name)
         # fill_done and fill_done_ctx, which every context decodes.
         # (registers of u_fill).
@@ -747,7 +761,9 @@ class Rectifier:
         for bit in range(5):
             requests[("fill_done_ctx", bit)] = self.register_literal(f"u_fill.done_ctx[{bit}]") ^ 1
         found = self.find(requests, "operands")
-        missing = [key for key in requests if key not in found and key[-1] not in ("p_fg", "p_start")]
+        for name in OPTIONAL:
+            print(f"eco_rectify: {name} found in {sum(1 for c in contexts if (c, name) in found)} of {CONTEXTS} contexts")
+        missing = [key for key in requests if key not in found and key[-1] not in OPTIONAL]
         if missing:
             raise Fail(f"signals not found in the final netlist: {missing[:8]}")
         for key in (("rst",), ("kill_gpa",)):
@@ -805,8 +821,13 @@ class Rectifier:
             s0, s1, s2 = op["state[0]"], op["state[1]"], op["state[2]"]
             state_s2 = ("and", ("and", s0, s1), ("not", s2))
             state_host = ("and", ("and", ("not", s0), ("not", s1)), s2)
-            g2 = ("and", ("and", op["final_page"], ("and", op["gsize[0]"], ("not", op["gsize[1]"]))),
-                  ("or", state_s2, state_host))
+            gsize1 = ("and", op["gsize[0]"], ("not", op["gsize[1]"]))
+            if (c, "p_gsize1") in found:
+                gsize1 = ("op",) + found[(c, "p_gsize1")]
+            s2_host = ("or", state_s2, state_host)
+            if (c, "p_s2_host") in found:
+                s2_host = ("op",) + found[(c, "p_s2_host")]
+            g2 = ("and", ("and", op["final_page"], gsize1), s2_host)
             killed_d = self.endpoint(f"{ctx}.killed")
             fixed = {self.endpoint(f"{ctx}.{n}") for n in ("killed", "state[0]", "state[1]", "state[2]", "final_page")}
 
@@ -921,7 +942,11 @@ class Rectifier:
             for bit in range(5):
                 line = ("op",) + found[("fill_done_ctx", bit)]
                 decode = ("and", decode, line if (c >> bit) & 1 else ("not", line))
+            if (c, "p_fdc") in found:
+                decode = ("op",) + found[(c, "p_fdc")]
             fill_done_here = ("and", decode, ("and", ("and", s0, s1), s2))
+            if (c, "p_fdh") in found:
+                fill_done_here = ("op",) + found[(c, "p_fdh")]
             # Where the base has no net of the finish grant, the term goes without it: the grant
             # reads the finish request, which ~restart now gates. The search's proof decides.
             overrides = None
@@ -929,7 +954,7 @@ class Rectifier:
                 overrides = ("or", ("op",) + found[(c, "p_start")], fill_done_here)
                 if (c, "p_fg") in found:
                     overrides = ("or", ("op",) + found[(c, "p_fg")], overrides)
-            arm_net = full_net = None
+            arm_net = full_net = hold_net = None
             for bit, forms in ((0, [("or", False), ("and", True)]), (1, [("and", True), ("or", False)]),
                                (2, [("and", True), ("or", False)])):
                 sd = self.endpoint(f"{ctx}.state[{bit}]")
@@ -940,13 +965,25 @@ class Rectifier:
                     term_net = arm_net
                     depth, g, p, form, _, clone = self.search(c, f"state[{bit}]", sd, goal, self.lit(arm_net), forms, set())
                 except Fail:
-                    if overrides is None:
-                        raise Fail(f"context {c}: the restart arm needs the walk's start, which is not found")
-                    if full_net is None:
-                        full_net = self.realize(("and", rst_op, ("and", arm, ("not", overrides))), c, "rst & restart & ~pend & no override")
-                    term_net = full_net
-                    depth, g, p, form, _, clone = self.search(c, f"state[{bit}] with overrides", sd, goal,
-                                                               self.lit(full_net), forms, set())
+                    # The base's own net of no override (the probe p_hold), where it has one, first.
+                    if hold_net is None and (c, "p_hold") in found:
+                        hold = ("op",) + found[(c, "p_hold")]
+                        hold_net = self.realize(("and", rst_op, ("and", arm, hold)), c, "rst & restart & ~pend & no override")
+                    try:
+                        if hold_net is None:
+                            raise Fail("no net of no override")
+                        term_net = hold_net
+                        depth, g, p, form, _, clone = self.search(c, f"state[{bit}] with the base's hold", sd, goal,
+                                                                   self.lit(hold_net), forms, set())
+                    except Fail:
+                        if overrides is None:
+                            raise Fail(f"context {c}: the restart arm needs the walk's start, which is not found")
+                        if full_net is None:
+                            full_net = self.realize(("and", rst_op, ("and", arm, ("not", overrides))), c,
+                                                    "rst & restart & ~pend & no override")
+                        term_net = full_net
+                        depth, g, p, form, _, clone = self.search(c, f"state[{bit}] with overrides", sd, goal,
+                                                                   self.lit(full_net), forms, set())
                 term_op = ("op", term_net, False)
                 self.apply_point(g, p, form, term_op, c,
                                  f"restart arm of state[{bit}]", clone)
@@ -1293,6 +1330,8 @@ class Rectifier:
                     self.nets.remove(out)
 
     def master_of(self, cell):
+        if cell[0].startswith("MAP:"):
+            return cell[0][4:]
         return cell[0][5:] if cell[0].startswith("COPY:") else CELL[cell[0]]
 
     def output_pin(self, cell):
@@ -1350,17 +1389,20 @@ class Rectifier:
         free = defaultdict(list)
         for name, (master, x, y) in comps.items():
             match = SPARE.match(name)
-            if match and SPARE_KIND[match.group(1)] in ("INV", "NAND2", "NOR2"):
+            if match and SPARE_KIND[match.group(1)] in ("INV", "NAND2", "NOR2", "AOI21", "AOI22"):
                 free[SPARE_KIND[match.group(1)]].append((name, x, y))
         options = []
         for name, cell in self.cells.items():
-            for spare, x, y in free.get(cell[0], []):
+            kind = ep.family(self.master_of(cell)) if cell[0].startswith("MAP:") else cell[0]
+            for spare, x, y in free.get(kind, []):
                 options.append((math.dist(location[name], (x, y)), name, spare))
         self.spares = {}
+        self.spare_master = {}
         used = set()
         for distance, name, spare in sorted(options):
             if distance <= SPARE_REACH and name not in self.spares and spare not in used:
                 self.spares[name] = spare
+                self.spare_master[name] = comps[spare][0]
                 used.add(spare)
                 location[name] = comps[spare][1:]
         # Restart flops: a leaf of core_clk near each, the nearest register's that is not gated.
@@ -1419,9 +1461,213 @@ class Rectifier:
             raise Fail(f"{len(failed)} endpoints not proved equal to the ECO netlist, such as {failed[:4]}")
         return len(miters)
 
+    # MAPPING
+    def cell_output(self, cell):
+        if cell[0].startswith(("COPY:", "MAP:")):
+            return self.output_pin(cell)
+        return OUTPUT
+
+    def cell_function(self, cell):
+        """The parsed function of a patch cell's output."""
+        master = self.master_of(cell)
+        return self.functions[master][self.cell_output(cell)]
+
+    def remap(self, command):
+        """The patch's gates, mapped afresh onto the kit's cells for area by the synthesis command
+        (tools/synth_patch.tcl), as one combinational block between the base's nets and the nets
+        that base pins, the restart flops or the moved drivers' loads read. The mapped block is
+        proved equal to the gates it replaces, output by output, on free inputs."""
+        produced = {}
+        for name, cell in self.cells.items():
+            produced[cell[1][self.cell_output(cell)]] = name
+        read_outside = {net for _, _, net in self.load_moves}
+        read_outside |= {d_net for _, _, d_net in self.restart.values()}
+        outputs = sorted(net for net in produced
+                         if net in read_outside or net in self.final.driver or net in self.final.loads)
+        inputs = set()
+        for name, cell in self.cells.items():
+            out_pin = self.cell_output(cell)
+            for pin, net in cell[1].items():
+                if pin != out_pin and net not in produced:
+                    inputs.add(net)
+        inputs = sorted(inputs)
+        # Context of each output: the old cell that drives it.
+        context_of = {net: self.cells[produced[net]][3] for net in outputs}
+        port = {}
+        for index, net in enumerate(inputs):
+            port[net] = f"i{index}"
+        for index, net in enumerate(outputs):
+            port[net] = f"o{index}"
+        wire = {}
+
+        def vname(net):
+            if net in port:
+                return port[net]
+            if net not in wire:
+                wire[net] = f"w{len(wire)}"
+            return wire[net]
+
+        def vexpr(node, pins):
+            kind = node[0]
+            if kind == "pin":
+                return vname(pins[node[1]])
+            if kind == "const":
+                return "1'b1" if node[1] else "1'b0"
+            if kind == "not":
+                return "~(" + vexpr(node[1], pins) + ")"
+            joint = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+            return "(" + joint.join(vexpr(term, pins) for term in node[1]) + ")"
+
+        body = []
+        for name, cell in self.cells.items():
+            out_pin = self.cell_output(cell)
+            body.append(f"    assign {vname(cell[1][out_pin])} = {vexpr(self.cell_function(cell), cell[1])};")
+        folder = self.folder / "map"
+        folder.mkdir(parents=True, exist_ok=True)
+        source = folder / "patch_logic.v"
+        with open(source, "w") as stream:
+            stream.write("// Written by flow/eco_rectify.py: the patch's gates before mapping.\n")
+            stream.write("module eco_patch_logic (\n")
+            stream.write(",\n".join([f"    input {port[n]}" for n in inputs] + [f"    output {port[n]}" for n in outputs]))
+            stream.write("\n);\n")
+            for net, name in wire.items():
+                stream.write(f"    wire {name};\n")
+            stream.write("\n".join(body) + "\nendmodule\n")
+        result = subprocess.run(shlex.split(command) + [str(folder), "eco_patch_logic", str(source)],
+                                capture_output=True, text=True)
+        (folder / "map.log").write_text(result.stdout + result.stderr)
+        if result.returncode != 0:
+            raise Fail(f"the mapping of the patch ended with exit {result.returncode}; see {folder / 'map.log'}")
+        mapped = ep.Netlist(str(folder / "patch_mapped.v"), self.dirs)
+        masters = {m for m, _ in mapped.insts.values()} - set(self.functions)
+        if masters:
+            self.functions.update(ep.cell_functions(ep.settings()["slow_libs"], masters))
+        # Proof: old and new outputs on free inputs.
+        free = {net: self.aig.input(f"remap:{net}") for net in inputs}
+
+        def old_literal(net, memo):
+            if net in memo:
+                return memo[net]
+            if net in free:
+                return free[net]
+            cell = self.cells[produced[net]]
+            out_pin = self.cell_output(cell)
+            values = {p: old_literal(n, memo) for p, n in cell[1].items() if p != out_pin}
+            memo[net] = self.aig.evaluate(self.cell_function(cell), values)
+            return memo[net]
+
+        by_port = {v: k for k, v in port.items()}
+        new_memo = {}
+
+        def new_literal(vnet):
+            if vnet in new_memo:
+                return new_memo[vnet]
+            if vnet in mapped.inputs:
+                return free[by_port[vnet]]
+            driver = mapped.driver.get(vnet)
+            if driver is None:
+                raise Fail(f"mapped patch: net {vnet} has no driver")
+            inst, out_pin = driver
+            master, pins = mapped.insts[inst]
+            values = {p: new_literal(n) for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"}
+            new_memo[vnet] = self.aig.evaluate(self.functions[master][out_pin], values)
+            return new_memo[vnet]
+
+        memo = {}
+        miters = [self.aig.xor(old_literal(net, memo), new_literal(port[net])) for net in outputs]
+        proved = self.prove(miters, "remap")
+        if len(proved) != len(miters):
+            raise Fail(f"the mapped patch differs from its gates at {len(miters) - len(proved)} of {len(outputs)} outputs")
+        # An inverter on a base net whose complement the base already carries goes: its loads
+        # take that net, where it lies outside the patch's fanout and is proved the complement
+        # with the whole patch in place.
+        if self.index is None:
+            self.build_index()
+        behind = self.base_affected()
+        taken_over = {}
+        pairs = []
+        for inst in mapped.order:
+            master, pins = mapped.insts[inst]
+            if ep.family(master) != "INV" or pins.get("A") not in mapped.inputs or pins.get("Y") in mapped.outputs:
+                continue
+            net = by_port[pins["A"]]
+            if net not in self.fl.literal or net in produced:
+                continue
+            want = self.lit(net) ^ 1
+            options = []
+            for other in self.index.get(self.sim.sig(want), []):
+                if other == net or other in produced or other not in self.final.driver:
+                    continue
+                driver = self.final.driver[other][0]
+                if driver == "port" or driver in behind or self.kind_of(driver) not in ("logic", "register"):
+                    continue
+                if self.sim.sig(self.lit(other)) != self.sim.sig(want):
+                    continue
+                here = self.positions.get(self.final.driver[net][0]) if self.final.driver[net][0] != "port" else None
+                there = self.positions.get(driver)
+                distance = math.dist(here[:2], there[:2]) if here and there else 1e9
+                options.append((distance, other))
+            for distance, other in sorted(options)[:3]:
+                pairs.append((inst, other, self.aig.xor(self.lit(other), want)))
+        proved = self.prove([pair[2] for pair in pairs], "complements") if pairs else set()
+        for index, (inst, other, _) in enumerate(pairs):
+            if index in proved and inst not in taken_over:
+                taken_over[inst] = other
+        for inst, other in taken_over.items():
+            out = mapped.insts[inst][1]["Y"]
+            for load, pin in mapped.loads.get(out, []):
+                mapped.insts[load][1][pin] = "base:" + other
+            del mapped.insts[inst]
+            mapped.order.remove(inst)
+            del mapped.driver[out]
+        # Each mapped cell joins the context of the first output whose cone holds it.
+        cell_context = {}
+        for net in sorted(outputs, key=lambda n: (context_of[n], n)):
+            stack = [port[net]]
+            while stack:
+                vnet = stack.pop()
+                driver = mapped.driver.get(vnet)
+                if driver is None or driver[0] == "port" or driver[0] in cell_context:
+                    continue
+                cell_context[driver[0]] = context_of[net]
+                master, pins = mapped.insts[driver[0]]
+                stack.extend(n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT" and not n.startswith("base:"))
+        unreached = [inst for inst in mapped.insts if inst not in cell_context]
+        if unreached:
+            raise Fail(f"mapped patch: {len(unreached)} cells drive no output, such as {unreached[:3]}")
+        # Replace the gates by the mapped cells; output nets keep their names.
+        before = len(self.cells)
+        for name, cell in list(self.cells.items()):
+            net = cell[1][self.cell_output(cell)]
+            if net not in outputs and net in self.nets:
+                self.nets.remove(net)
+        self.cells = {}
+        net_of = {port[n]: n for n in inputs + outputs}
+        for other in taken_over.values():
+            net_of["base:" + other] = other
+        for vnet in sorted(set(n for _, pins in mapped.insts.values() for n in pins.values())):
+            if vnet not in net_of:
+                fresh = self.new_name("eco_m_n")
+                self.nets.append(fresh)
+                net_of[vnet] = fresh
+        for inst in mapped.order:
+            master, pins = mapped.insts[inst]
+            c = cell_context[inst]
+            name = self.new_name(f"eco_c{c}")
+            self.cells[name] = ["MAP:" + master, {p: net_of[n] for p, n in pins.items()}, None, c, "mapped patch logic"]
+        kinds = defaultdict(int)
+        for cell in self.cells.values():
+            kinds[ep.family(self.master_of(cell))] += 1
+        print(f"eco_rectify: the patch's {before} gates mapped to {len(self.cells)} cells "
+              f"({len(inputs)} inputs, {len(outputs)} outputs), proved equal output by output; "
+              f"{len(taken_over)} inverters on its inputs replaced by the base's nets of the complement")
+        print("    mapped " + " ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
+
     # OUTPUT
     def finish(self):
         self.prune()
+        if self.map_command:
+            self.remap(self.map_command)
         checked = self.prove_all()
         self.place()
         final = self.final
@@ -1463,7 +1709,8 @@ class Rectifier:
         with open(folder / "eco_cells.txt", "w") as stream:
             for name, cell in self.cells.items():
                 kind = "spare" if name in self.spares else "added"
-                stream.write(f"{kind}\t{self.spares.get(name, name)}\t{self.master_of(cell)}\tcontext {cell[3]}: {cell[4]}\n")
+                master = self.spare_master.get(name, self.master_of(cell))
+                stream.write(f"{kind}\t{self.spares.get(name, name)}\t{master}\tcontext {cell[3]}: {cell[4]}\n")
             for c, (key, qn, d_net) in sorted(self.restart.items()):
                 stream.write(f"added\t{self.eco_points[key]}\t{self.eco.insts[self.eco_points[key]][0]}\tcontext {c}: restart flop\n")
             for tie in ties:
@@ -1492,12 +1739,16 @@ def main():
     parser.add_argument("--probe", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--map", help="the synthesis command that maps the patch's gates: COMMAND OUT_DIR TOP VERILOG")
     parser.add_argument("--contexts", help="a trial on these walk contexts alone (comma-separated); the patch is not written")
     args = parser.parse_args()
     pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)
     rectifier = Rectifier(args)
     rectifier.run()
     if rectifier.only is not None:
+        if rectifier.map_command:
+            rectifier.prune()
+            rectifier.remap(rectifier.map_command)
         print(f"eco_rectify: trial on contexts {args.contexts} ends here; no patch written")
         return 1
     rectifier.finish()

@@ -224,54 +224,55 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on route-06. Release 1.0 handed off eco-02. Release 1.1 is to hand off eco-03,
-the same RTL change put in at its rectification points: 1,333 gates and 23 restart flops in the ECO
-strip under the splinter band and in the band's channels, 525 repair buffers along the new nets, 10
-spares used and their 10 ties removed; no other cell of the base is removed, moved or resized
-(*eco-03*, runs/eco-03.rst). ``make eco-handoff`` writes its views in the same form into
+laid out as an ECO on route-06. Release 1.0 handed off eco-02. The landed build is eco-04, the same
+RTL change put in at its rectification points and mapped onto the kit's cells: 479 gates (11 of them
+on spares) and 23 restart flops, all in the ECO strip under the splinter band, 715 repair buffers
+along the new nets, and the 11 spares' ties removed; no other cell of the base is removed, moved or
+resized (*eco-04*, runs/eco-04.rst). ``make eco-handoff`` writes its views in the same form into
 ``build/handoff-eco/``. Its outline, pins, pin order, obstructions, supply straps and macros are
 those of route-06, and its ``ptw.lef`` and ``ptw_pins.txt`` are byte for byte the base's. Sign-off's
-frozen check holds every cell of the base in place but the 10 ties that
-``signoff/ptw-eco-removed.toml`` lists. The figures below were measured on eco-03 (commit 9e6ee63);
-the fresh-clone release run of 1.1 has not been made, so these files are not yet a release.
+frozen check holds every cell of the base in place but the 11 ties that
+``signoff/ptw-eco-removed.toml`` lists. The figures below were measured on eco-04 (commit 1bfd71b);
+README.md says which release, if any, has handed these files off.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  157,492,886 55d875ff96123799
+``ptw.gds``                  157,997,242 2c051ae9fe5881fc
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,450,363   b1347d2e277e82fc
-``ptw_FF.lib``               1,649,705   97d9b919963b84dd
-``ptw_FF.spef``              125,668,826 eb03481c28f01367
-``ptw_SS.lib``               1,640,886   99cf2fbfce06299c
-``ptw_SS.spef``              125,668,826 eb03481c28f01367
-``ptw_clock_latency_FF.txt`` 319         520cd0231eda6ae0
-``ptw_clock_latency_SS.txt`` 319         a6c8cf47daede555
-``ptw_func.sdc``             7,910       44566093b25968d6
-``ptw_pg.v``                 11,657,763  b871e08105c88ad8
+``ptw.v``                    9,379,349   0c44af32c5e213d1
+``ptw_FF.lib``               1,648,620   32393e843925b21b
+``ptw_FF.spef``              126,572,058 2c5aa8a0ff57dc9a
+``ptw_SS.lib``               1,638,678   44622215d26555e3
+``ptw_SS.spef``              126,572,058 2c5aa8a0ff57dc9a
+``ptw_clock_latency_FF.txt`` 319         ae8b9b0ade14b81b
+``ptw_clock_latency_SS.txt`` 319         1742e3cb694da732
+``ptw_func.sdc``             7,930       3efb2799a2bfd9ac
+``ptw_pg.v``                 11,566,469  acdfbaf386bc76a0
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,761       2be37f3e29079311
+``ptw_shift.sdc``            7,721       c0f2028e08d63d5b
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- The clock latency moves by under 4 ps against eco-02. At SS ``core_clk`` reaches its 10,852 flops
-  between 296.1 and 404.2 ps (mean 343.3), and at FF between 170.3 and 238.1 ps (mean 203.7). The
+- The clock latency moves by under 1 ps against eco-03. At SS ``core_clk`` reaches its 10,852 flops
+  between 296.2 and 404.8 ps (mean 343.4), and at FF between 170.3 and 238.1 ps (mean 203.8). The
   SRAMs and ``cfg_clk`` are as in the latency files.
-- The constraint views name other reference registers: ``u_walk.g_ctx[22].glevel[1]$_DFFE_PP_/CLK``
-  in func and ``u_inv.head_dom[1]$_DFFE_PP_/CLK`` in shift for ``core_clk``, and
+- The constraint views name other reference registers: ``u_walk.g_ctx[14].htable[48]$_DFFE_PP_/CLK``
+  in func and ``u_lookup.rd_sweep$_DFF_P_/CLK`` in shift for ``core_clk``, and
   ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK`` for ``cfg_clk`` in both. The budgets are the same.
-- The 23 restart flops of the change are scan flops, on two clock leaves near the strip
-  (``clknet_leaf_133_core_clk`` and ``clknet_leaf_175_core_clk``, whose worst sink slew at TT rose
-  from 22.3 and 23.0 ps to 43.1 and 37.5 ps). Each stands in the chain just ahead of the nearest base
-  flop on its clock; the chains hold 11,093 flops in all, and the scan check shifts a pattern through
-  all eight.
+- The 23 restart flops of the change are scan flops near the strip: 22 on ``clknet_leaf_175_core_clk``
+  (23 sinks in the base, 45 now; worst sink slew at TT 23.0 ps in the base, 42.9 ps now) and one on
+  ``clknet_leaf_133_core_clk`` (14 sinks to 15, 22.3 ps to 25.8 ps). At TT their clock arrives 288.3
+  to 296.0 ps after the port, -12.3 to +5.8 ps against their own contexts' flops. Each stands in the
+  chain just ahead of the nearest base flop on its clock; the chains hold 11,093 flops in all, and
+  the scan check shifts a pattern through all eight.
 
 Known misses
 ------------
 
 - The late change is a patch on this layout, so two builds exist. Until release 1.1 is made, the
-  signed-off release of the late change is eco-02 (release 1.0); the README gives the status.
+  released late change is eco-02 (release 1.0); the README gives the status.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.

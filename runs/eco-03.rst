@@ -1,6 +1,8 @@
 eco-03: the late change at its rectification points, beside the splinter-cache macros
 ======================================================================================
 
+eco-04 (runs/eco-04.rst) has since replaced this patch by the same one mapped onto the kit's cells.
+
 eco-01 and eco-02 copied whole cones from a fresh synthesis of the ECO RTL: 5,446 cells added and
 3,753 removed, 12,562 nets rerouted, none of the patch's logic in the ECO strip (runs/eco-02.rst).
 eco-03 puts the same RTL patch (``eco/late_change.patch``) on the same signed-off base (route-06)

@@ -16,16 +16,16 @@ ptw,timed_endpoints,47772
 ptw,wire_length_um,790404
 ptw-eco,bench_hit_latency_cycles,5
 ptw-eco,bench_lookup_mps,800
-ptw-eco,cell_area_um2,9943.27
+ptw-eco,cell_area_um2,9906.51
 ptw-eco,core_area_um2,45023
 ptw-eco,die_area_um2,46913.8
 ptw-eco,excepted_endpoints,7468
 ptw-eco,exceptions,12
-ptw-eco,hold_slack_ns,0.005752
+ptw-eco,hold_slack_ns,0.005796
 ptw-eco,max_delays_ns,11.25
 ptw-eco,period_ns,1.25
-ptw-eco,power_mw,82.3944
-ptw-eco,setup_slack_ns,0.057034
+ptw-eco,power_mw,82.3954
+ptw-eco,setup_slack_ns,0.032749
 ptw-eco,synth_cells,49853
 ptw-eco,timed_endpoints,47864
-ptw-eco,wire_length_um,831448
+ptw-eco,wire_length_um,836256

@@ -37,12 +37,12 @@ b8f2856 with an empty build folder (runs/release-1.0.rst).
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` (runs/mutants-02.rst, runs/eco-bench-01.rst) |
 | Scan shift | every chain, full scan | 8 chains, 11,070 flops | 8 chains, 11,093 flops | `make scan-check`, `make eco-checks` |
 
-The ptw-eco column is release 1.0's eco-02. The landed commit builds the late change as eco-03, the
-ECO at its rectification points (release 1.1, not yet released): its recorded whole sign-off
-(signoff-eco-03, commit 9e6ee63) ended in SIGNOFF PASS with setup +57.0 ps and hold +5.8 ps (func
-and shift), clock-pin slew 41.6 ps at TT, worst slew 238.4 ps, IR drop 1.37% and 1.30%, 82.4 mW, 100%
-coverage, mutants 29 of 30 and 18 of 20, and every own check passing on its layout
-(runs/eco-03.rst).
+The ptw-eco column is release 1.0's eco-02. The landed commit builds the late change as eco-04, the
+ECO at its rectification points with its gates mapped onto the kit's cells (release 1.1, not yet
+released): its recorded whole sign-off (signoff-eco-04, commit 1bfd71b) ended in SIGNOFF PASS with
+setup +32.7 ps and hold +5.8 ps (func and shift), clock-pin slew 42.1 ps at TT, worst slew 272.9 ps,
+IR drop 1.37% and 1.30%, 82.4 mW, 100% coverage, mutants 29 of 30 and 18 of 20, and every own check
+passing on its layout (runs/eco-04.rst).
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%), and the macros' power is the specification's assumed figure added to their
@@ -60,10 +60,13 @@ The late change (a walk in its 2 MB phase restarts on a guest-physical range) is
 the patch `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`. `make eco-gds`
 synthesizes that copy and a probe copy of the frozen RTL, works out the patch at its rectification
 points against the base's final netlist (`flow/eco_rectify.py`) and applies it to the routed base
-layout (`flow/eco.tcl`). In eco-03 that is 1,333 gates and 23 restart flops in the ECO strip and the
-splinter band's channels, 525 repair buffers, 10 spares used, and 10 base cells removed (the spares'
-ties), none moved or resized (runs/eco-03.rst). The change itself costs 249 gates and 23 flops in the
-walk contexts' module (`make eco-cost`). `signoff/ptw-eco.toml` is its own sign-off configuration,
+layout (`flow/eco.tcl`). The rectifier builds each term from two-input gates, then has synthesis map
+the whole patch onto the kit's cells for area and proves the mapped block equal to those gates. In
+eco-04 that is 479 gates (11 of them on spares) and 23 restart flops, all in the ECO strip under the
+splinter band, 715 repair buffers, and 11 base cells removed (the spares' ties), none moved or
+resized (runs/eco-04.rst). eco-03 was the same patch in 1,343 two-input gates and inverters
+(runs/eco-03.rst). The change itself costs 249 gates and 23 flops in the walk contexts' module
+(`make eco-cost`). `signoff/ptw-eco.toml` is its own sign-off configuration,
 with a frozen table that keeps the base's placement, pins, pin order and outline, and takes its
 except list from the generated `signoff/ptw-eco-removed.toml`.
 
@@ -75,6 +78,10 @@ except list from the generated `signoff/ptw-eco-removed.toml`.
 | `make eco-gds` | the late change on the base's routed layout, in `build/eco/flow` |
 | `make handoff`, `make eco-handoff` | each build's hand-off folder (`build/handoff`, `build/handoff-eco`) |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
+
+The landed commit builds the late change as eco-04. Release 1.0's late change (eco-02) is built from
+its own commit: `git checkout 6007285`, then `make eco-gds` (or `make signoff` for the whole
+release); the base is the same route-06 in both.
 
 The hand-off of each build holds its LEF abstract, timing models at SS and FF, parasitics at each
 corner, stand-alone SDC of modes func and shift, pin order, the netlist with and without supplies,
@@ -142,7 +149,7 @@ Other targets:
 
 Closed: specification, interface and review table; Murphi models, the late change's included; RTL at
 full size; testbench with 12 runs and rule checks inside the block; coverage and mutants above their
-bars on the base and on the late change; the base layout route-06 and the ECOs eco-02 and eco-03, each with
+bars on the base and on the late change; the base layout route-06 and the ECOs eco-02, eco-03 and eco-04, each with
 setup and hold met in both modes, the IR drop at 1.37% and 1.30% of 3%, full scan, and every
 sign-off check passing; the hand-off views of both, compared by the sign-off, with
 `doc/integration.rst`.
@@ -153,26 +160,34 @@ commit b8f2856 (runs/release-1.0.rst). Release 1.0 is commit 6007285, which reco
 from b8f2856 only in this README and in runs/; a clone has no tag for it, so check out 6007285.
 
 Open:
-- Release 1.1 (the late change as eco-03, a small ECO at its rectification points beside the
-  splinter-cache macros, runs/eco-03.rst) is built and signed off by its recorded run
-  (SIGNOFF PASS, 30 passed, signoff-eco-03), but its fresh-clone release run (`make signoff SIGNOFF_FLAGS=--release`,
-  about three hours) has not been made, so release 1.0 (eco-02) stays the released late change.
-- eco-03's patch has 1,333 gates, five times the 249 that the change costs in the walk contexts
-  alone: it is mapped to two-input gates and inverters, and rebuilds some sub-terms that the base
-  holds only inside its own gates. 10 of the 52 spares took gates (all NOR2x1); the inverter and
-  NAND2 spares lie away from the contexts' columns, and 515 of the 525 repair buffers stand outside
-  the strip, along the new nets to the contexts.
-- The 23 restart flops joined two clock leaves near the strip, whose worst sink slew at TT rose from
-  22.3 and 23.0 ps to 43.1 and 37.5 ps (limit 60). Spreading them over more leaves either missed
-  setup or raised the slew further (runs/eco-03.rst).
+- Release 1.1 (the late change as eco-04, a small ECO at its rectification points beside the
+  splinter-cache macros, runs/eco-04.rst) is built and signed off by its recorded run
+  (SIGNOFF PASS, 30 passed, signoff-eco-04), but its fresh-clone release run (`make signoff
+  SIGNOFF_FLAGS=--release`, about three hours) has not ended, so release 1.0 (eco-02) stays the
+  released late change.
+- The patch is not within the change's own cost: its 479 gates are 1.9 times the 249 that the change
+  costs in the walk contexts alone (18 to 22 a context against 10.8). The restart arm of the state
+  goes in at the registers' inputs, so the finish grant, the fill's end and the walk's start, which
+  the base holds only inside its own gates, are built again in each context; the restart flop gives
+  only its complement (23 inverters); and 89 more inverters stay. eco-03 (1,343 two-input gates)
+  and eco-04 (the same mapped for area) are the two attempts so far (runs/eco-04.rst).
+- 715 repair buffers carry the new nets from the strip to the contexts, 10 to 90 um away; 674 of
+  them stand outside the strip. Before repair 1,295 endpoints failed setup by up to 451 ps. The
+  patch is mapped for area, not for delay.
+- Only 11 of the 52 spares took gates (10 NOR2x1, 1 NAND2x1): the inverter spares lie 45 um and more
+  from the patch, and the patch's AND, OR, AO and OA cells have no spare.
+- 22 of the 23 restart flops joined one clock leaf near the strip (`clknet_leaf_175_core_clk`),
+  which went from 23 to 45 sinks; its worst sink slew at TT rose from 23.0 to 42.9 ps (limit 60).
+  In eco-03 two leaves took 11 and 12; spreading them over more leaves either missed setup or
+  raised the slew further (runs/eco-03.rst).
 - The ECO's new scan links are checked by the scan shift alone. No test pattern set was generated for
   either build.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
   ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
   sign-off's mutant count does not see (runs/mutants-02.rst).
-- Hold at FF is met by 5.8 ps (base), 6.6 ps (eco-02) and 5.8 ps (eco-03); 4,860 of the base's 7,110 hold buffers stand
+- Hold at FF is met by 5.8 ps (base), 6.6 ps (eco-02), 5.8 ps (eco-03) and 5.8 ps (eco-04); 4,860 of the base's 7,110 hold buffers stand
   ahead of scan inputs, which a scan order by clock leaf would remove.
 - The two SPEF views are the same, because the platform has one set of extraction rules. The final
   netlists are built by `make views` and `make eco-views`, not committed.
 - The SRAM clock-pin slew check now runs on the ECO too (`make eco-sram-clock`, part of
-  `make eco-checks`): 77.3 ps of 227 on eco-03, as on the base.
+  `make eco-checks`): 77.3 ps of 227 on eco-03 and eco-04, as on the base.

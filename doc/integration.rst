@@ -224,7 +224,7 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on route-06. Release 1.0 handed off eco-02. The landed build is eco-04, the same
+laid out as an ECO on route-06. Release 1.0 handed off eco-02. Release 1.1 hands off eco-04, the same
 RTL change put in at its rectification points and mapped onto the kit's cells: 479 gates (11 of them
 on spares) and 23 restart flops, all in the ECO strip under the splinter band, 715 repair buffers
 along the new nets, and the 11 spares' ties removed; no other cell of the base is removed, moved or
@@ -233,7 +233,7 @@ resized (*eco-04*, runs/eco-04.rst). ``make eco-handoff`` writes its views in th
 those of route-06, and its ``ptw.lef`` and ``ptw_pins.txt`` are byte for byte the base's. Sign-off's
 frozen check holds every cell of the base in place but the 11 ties that
 ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured on eco-04 (commit 1bfd71b);
-README.md says which release, if any, has handed these files off.
+the release run of 1.1 (a fresh clone of commit 3bf917d) rebuilt the same final DEF.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
@@ -271,8 +271,8 @@ What differs for the die:
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. Until release 1.1 is made, the
-  released late change is eco-02 (release 1.0); the README gives the status.
+- The late change is a patch on this layout, so two builds exist. Release 1.1 hands off eco-04;
+  release 1.0's eco-02 is built from its own commit, as the README says.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.

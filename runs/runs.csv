@@ -24,3 +24,5 @@ eco-03,9e6ee63,eco,32.5,0.0,2.5,534,0,9943.3
 signoff-eco-03,9e6ee63,signoff,57.0,0.0,5.8,0,0,9943.3
 eco-04,1bfd71b,eco,13.0,0.0,2.6,279,0,9906.5
 signoff-eco-04,1bfd71b,signoff,32.7,0.0,5.8,0,0,9906.5
+release-1.1-ptw,3bf917d,signoff,88.3,0.0,5.8,0,0,9794.7
+release-1.1-ptw-eco,3bf917d,signoff,32.7,0.0,5.8,0,0,9906.5

@@ -10,26 +10,27 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 
 ## Targets and results
 
-Release 1.0 holds two builds of one block: the base `ptw` (layout route-06) and the late change
-`ptw-eco` (eco-02, an ECO on route-06), which is the build to hand off. Every figure comes from the
-release run release-1.0, which ran `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-b8f2856 with an empty build folder (runs/release-1.0.rst).
+Release 1.1 holds two builds of one block: the base `ptw` (layout route-06) and the late change
+`ptw-eco` (eco-04, a small ECO on route-06 beside the splinter-cache macros), which is the build to
+hand off. Every figure comes from the release run release-1.1, which ran `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 3bf917d with an empty build folder
+(runs/release-1.1.rst). Release 1.0 (eco-02) is described in runs/release-1.0.rst.
 
 | Target | Limit | ptw | ptw-eco | Source |
 |---|---|---|---|---|
 | Lookup rate | 800 M/s | 800.0 M/s | 800.0 M/s | sign-off `bench`, run `test=workload,seed=1` |
 | Hit latency without contention | 5 cycles | 5 cycles | 5 cycles | sign-off `bench`, run `test=workload,seed=1` |
 | Cell count | about 50,000 (ceiling 100,000) | 49,773 synthesized | 49,853 synthesized | sign-off `size` |
-| Setup, func, SS, extracted | no negative slack | +88.3 ps | +76.6 ps | sign-off `slack` |
-| Hold, func, FF, extracted | no negative slack | +5.8 ps | +6.6 ps | sign-off `slack` |
-| Setup and hold in mode shift | no negative slack | +5,100 ps setup at SS, +5.8 ps hold at FF | +5,100 ps setup at SS, +6.6 ps hold at FF | sign-off `slack` |
-| Clock-pin slew at TT | 60 ps | 26.1 ps | 34.9 ps | sign-off `clocks` |
-| SRAM clock-pin slew at SS | 227 ps (the macros' Liberty) | 77.3 ps | not run (clock nets unchanged) | `make sram-clock` |
-| Slew, capacitance, fanout | Liberty's limits | worst slew 238.3 ps of 320 | worst slew 249.9 ps of 320 | sign-off `electrical` |
+| Setup, func, SS, extracted | no negative slack | +88.3 ps | +32.7 ps | sign-off `slack` |
+| Hold, func, FF, extracted | no negative slack | +5.8 ps | +5.8 ps | sign-off `slack` |
+| Setup and hold in mode shift | no negative slack | +5,100 ps setup at SS, +5.8 ps hold at FF | +5,100 ps setup at SS, +5.8 ps hold at FF | sign-off `slack` |
+| Clock-pin slew at TT | 60 ps | 26.1 ps | 42.1 ps | sign-off `clocks` |
+| SRAM clock-pin slew at SS | 227 ps (the macros' Liberty) | 77.3 ps | 77.3 ps | `make sram-clock`, `make eco-checks` |
+| Slew, capacitance, fanout | Liberty's limits | worst slew 238.3 ps of 320 | worst slew 272.9 ps of 320 | sign-off `electrical` |
 | Static IR drop | 3% per rail | VDD 1.37%, VSS 1.30% | VDD 1.37%, VSS 1.30% | sign-off `ir` (runs/ir-02.rst) |
 | Power on the workload | none | 82.3 mW | 82.4 mW | sign-off `power` |
-| SLVT share | at most 35% of cells | 0.9% | 2.1% | `make vt-check`, `make eco-checks` |
-| Utilization | 52% | 52.2% at freeze (specification), 53.52% final | 53.84% | `make outline-check`, `make eco-checks` |
+| SLVT share | at most 35% of cells | 0.9% | 1.7% | `make vt-check`, `make eco-checks` |
+| Utilization | 52% | 52.2% at freeze (specification), 53.52% final | 53.77% | `make outline-check`, `make eco-checks` |
 | Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um (46,914 um2 goal met) | the same, frozen | sign-off `goals`, `frozen` |
 | DRC, LVS, crossings, equivalence | clean | pass | pass | sign-off |
 | Router markers, overflow | none | 0 and 0 | 0 and 0 | sign-off `routing` |
@@ -37,12 +38,11 @@ b8f2856 with an empty build folder (runs/release-1.0.rst).
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` (runs/mutants-02.rst, runs/eco-bench-01.rst) |
 | Scan shift | every chain, full scan | 8 chains, 11,070 flops | 8 chains, 11,093 flops | `make scan-check`, `make eco-checks` |
 
-The ptw-eco column is release 1.0's eco-02. The landed commit builds the late change as eco-04, the
-ECO at its rectification points with its gates mapped onto the kit's cells (release 1.1, not yet
-released): its recorded whole sign-off (signoff-eco-04, commit 1bfd71b) ended in SIGNOFF PASS with
-setup +32.7 ps and hold +5.8 ps (func and shift), clock-pin slew 42.1 ps at TT, worst slew 272.9 ps,
-IR drop 1.37% and 1.30%, 82.4 mW, 100% coverage, mutants 29 of 30 and 18 of 20, and every own check
-passing on its layout (runs/eco-04.rst).
+Release 1.0's late change (eco-02) had setup +76.6 ps, hold +6.6 ps and clock-pin slew 34.9 ps, but
+5,446 cells added and 3,753 removed (runs/release-1.0.rst). eco-04 adds 1,206 cells (468 patch gates,
+23 restart flops, 715 repair buffers; 11 more patch gates went on spares) and removes the 11 spares'
+ties; its setup margin is smaller because
+the new nets run 10 to 90 um from the strip to the contexts (runs/eco-04.rst).
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%), and the macros' power is the specification's assumed figure added to their
@@ -79,7 +79,7 @@ except list from the generated `signoff/ptw-eco-removed.toml`.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder (`build/handoff`, `build/handoff-eco`) |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-The landed commit builds the late change as eco-04. Release 1.0's late change (eco-02) is built from
+The landed commit builds the late change as eco-04 (release 1.1). Release 1.0's late change (eco-02) is built from
 its own commit: `git checkout 6007285`, then `make eco-gds` (or `make signoff` for the whole
 release); the base is the same route-06 in both.
 
@@ -154,17 +154,17 @@ setup and hold met in both modes, the IR drop at 1.37% and 1.30% of 3%, full sca
 sign-off check passing; the hand-off views of both, compared by the sign-off, with
 `doc/integration.rst`.
 
-Release 1.0 is signed off: run release-1.0 ended in SIGNOFF PASS for `ptw` (30 passed) and for
+Release 1.1 is signed off: run release-1.1 ended in SIGNOFF PASS for `ptw` (30 passed) and for
 `ptw-eco` (31 passed) at the release bars, with every own check passing, from a fresh clone of
-commit b8f2856 (runs/release-1.0.rst). Release 1.0 is commit 6007285, which records it and differs
-from b8f2856 only in this README and in runs/; a clone has no tag for it, so check out 6007285.
+commit 3bf917d (runs/release-1.1.rst). Its base DEF is route-06's and its ECO DEF that of the
+recorded run signoff-eco-04. The commits that add its record differ from 3bf917d only in this
+README, the die's note (doc/integration.rst) and runs/ (the records and run table), which no build or
+sign-off step reads; check out 3bf917d to rebuild it.
+
+Release 1.0 (eco-02) stays buildable from commit 6007285, which records run release-1.0 on a
+fresh clone of b8f2856 (runs/release-1.0.rst); a clone has no tag for it, so check out 6007285.
 
 Open:
-- Release 1.1 (the late change as eco-04, a small ECO at its rectification points beside the
-  splinter-cache macros, runs/eco-04.rst) is built and signed off by its recorded run
-  (SIGNOFF PASS, 30 passed, signoff-eco-04), but its fresh-clone release run (`make signoff
-  SIGNOFF_FLAGS=--release`, about three hours) has not ended, so release 1.0 (eco-02) stays the
-  released late change.
 - The patch is not within the change's own cost: its 479 gates are 1.9 times the 249 that the change
   costs in the walk contexts alone (18 to 22 a context against 10.8). The restart arm of the state
   goes in at the registers' inputs, so the finish grant, the fill's end and the walk's start, which

@@ -45,6 +45,12 @@ of their function within 20 um; a spare's tie goes. The restart flops are new ce
 ECO.v names them so that the equivalence check pairs them, and take the clock leaf of the
 nearest ungated register.
 
+--resub UM (not used by the ECO stage; the trial eco-05 of runs/eco-05.rst) then tries to rebuild
+each cell of the mapped block, with the cells that feed only it, on nets the base already has
+within UM um, or on two of them through one two-input cell, proved by SAT with the whole patch
+in place. --resub-control keeps the inverters on base nets, so that it must find their
+complements: a control that the search finds what is there.
+
 --contexts runs a trial on some contexts alone and writes no patch.
 
 DIR gets eco_patch.tcl (the edits, as lists that flow/eco.tcl applies), eco_points.txt (each
@@ -187,6 +193,8 @@ class Rectifier:
         self._version = 0
         self.only = None if args.contexts is None else [int(c) for c in args.contexts.split(",")]
         self.map_command = args.map
+        self.resub = args.resub
+        self.control = args.resub_control
 
     # helpers
     def ins(self, netlist, inst):
@@ -1609,6 +1617,8 @@ class Rectifier:
                 options.append((distance, other))
             for distance, other in sorted(options)[:3]:
                 pairs.append((inst, other, self.aig.xor(self.lit(other), want)))
+        if self.control:
+            pairs = []
         proved = self.prove([pair[2] for pair in pairs], "complements") if pairs else set()
         for index, (inst, other, _) in enumerate(pairs):
             if index in proved and inst not in taken_over:
@@ -1620,6 +1630,8 @@ class Rectifier:
             del mapped.insts[inst]
             mapped.order.remove(inst)
             del mapped.driver[out]
+        if self.resub is not None:
+            self.resubstitute(mapped, by_port, produced, behind, self.resub)
         # Each mapped cell joins the context of the first output whose cone holds it.
         cell_context = {}
         for net in sorted(outputs, key=lambda n: (context_of[n], n)):
@@ -1662,6 +1674,247 @@ class Rectifier:
               f"({len(inputs)} inputs, {len(outputs)} outputs), proved equal output by output; "
               f"{len(taken_over)} inverters on its inputs replaced by the base's nets of the complement")
         print("    mapped " + " ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
+
+    # RESUBSTITUTION
+    def resubstitute(self, mapped, by_port, produced, behind, reach):
+        """Cones of the mapped block rebuilt by one cell (or none) on nets the base already has.
+
+        The base merged many of the signals the patch reads (state decodes, the fill's context
+        decode) into its own gates, so the mapped block builds them again from the registers.
+        For each cell of the block, with the cells that feed only it (its fanout-free cone), this
+        looks for a net of the base near its inputs, or a net of the block outside its cone and
+        fanout, that carries the cell's function or its complement, or for two such nets that give
+        it through one AND2, OR2, NAND2 or NOR2. A replacement is taken where it removes more cells
+        than it adds and SAT proves it equal with the whole patch in place; rounds repeat until no
+        cell goes. Nets in the patch's fanout, or driven by the patch, never serve (no loop).
+        reach: how far in um from the mean of a cone's inputs' drivers a base net may lie."""
+        if self.index is None:
+            self.build_index()
+        mask = self.sim.mask
+        moved = {inst for inst, _, _ in self.driver_moves}
+        two = {"AND2": CELL["AND2"], "OR2": CELL["OR2"], "NAND2": CELL["NAND2"], "NOR2": CELL["NOR2"]}
+        # The base's candidate nets, bucketed by place.
+        pool = defaultdict(list)
+        for net, literal in self.fl.literal.items():
+            if literal in (0, 1) or net in produced or not self.usable(net):
+                continue
+            driver = self.final.driver[net][0]
+            if driver in behind or driver in moved or self.kind_of(driver) not in ("logic", "register"):
+                continue
+            where = self.positions.get(driver)
+            if where is None:
+                continue
+            pool[(int(where[0] // 20), int(where[1] // 20))].append((net, where[:2]))
+        made = 0
+        removed_total = 0
+        for round_ in range(4):
+            # Loads and actual literals of the block as it stands.
+            loads = defaultdict(list)
+            for inst in mapped.order:
+                master, pins = mapped.insts[inst]
+                for pin, vnet in pins.items():
+                    if self.dirs[master].get(pin) == "INPUT":
+                        loads[vnet].append((inst, pin))
+            literal = {}
+
+            def act(vnet):
+                if vnet in literal:
+                    return literal[vnet]
+                stack = [vnet]
+                while stack:
+                    top = stack[-1]
+                    if top in literal:
+                        stack.pop()
+                        continue
+                    if top.startswith("base:"):
+                        literal[top] = self.lit(top[5:])
+                        stack.pop()
+                        continue
+                    if top in mapped.inputs:
+                        literal[top] = self.lit(by_port[top])
+                        stack.pop()
+                        continue
+                    inst, out_pin = mapped.driver[top]
+                    master, pins = mapped.insts[inst]
+                    ins = {p: n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"}
+                    todo = [n for n in ins.values() if n not in literal]
+                    if todo:
+                        stack.extend(todo)
+                        continue
+                    literal[top] = self.aig.evaluate(self.functions[master][out_pin],
+                                                     {p: literal[n] for p, n in ins.items()})
+                    stack.pop()
+                return literal[vnet]
+
+            def inputs_of(inst):
+                master, pins = mapped.insts[inst]
+                return [n for p, n in pins.items() if self.dirs[master].get(p) == "INPUT"]
+
+            def out_of(inst):
+                master, pins = mapped.insts[inst]
+                return [n for p, n in pins.items() if self.dirs[master].get(p) == "OUTPUT"][0]
+
+            def cone(inst):
+                inside = {inst}
+                frontier = [inst]
+                while frontier:
+                    cell = frontier.pop()
+                    for vnet in inputs_of(cell):
+                        driver = mapped.driver.get(vnet)
+                        if driver is None or driver[0] == "port" or vnet in mapped.outputs:
+                            continue
+                        if all(load in inside for load, _ in loads[vnet]) and driver[0] not in inside:
+                            inside.add(driver[0])
+                            frontier.append(driver[0])
+                return inside
+
+            def fanout(inst):
+                seen = set()
+                frontier = [out_of(inst)]
+                while frontier:
+                    vnet = frontier.pop()
+                    for load, _ in loads.get(vnet, []):
+                        if load not in seen:
+                            seen.add(load)
+                            frontier.append(out_of(load))
+                return seen
+
+            def leaves(cells):
+                found = []
+                for cell in cells:
+                    for vnet in inputs_of(cell):
+                        if vnet in mapped.inputs:
+                            found.append(by_port[vnet])
+                        elif vnet.startswith("base:"):
+                            found.append(vnet[5:])
+                return found
+
+            block_sig = {out_of(inst): self.sim.sig(act(out_of(inst))) for inst in mapped.order}
+            candidates = []
+            tried = pool_sizes = 0
+            for inst in mapped.order:
+                v = out_of(inst)
+                mffc = cone(inst)
+                if len(mffc) < 1:
+                    continue
+                f = block_sig[v]
+                if f in (0, mask):
+                    continue
+                # Base nets near the cone's inputs, and block nets outside its cone and fanout.
+                points = [self.positions.get(self.final.driver[n][0]) for n in leaves(mffc)
+                          if n in self.final.driver and self.final.driver[n][0] != "port"]
+                points = [pt for pt in points if pt]
+                divisors = []
+                if points:
+                    cx = sum(pt[0] for pt in points) / len(points)
+                    cy = sum(pt[1] for pt in points) / len(points)
+                    for bx in range(int((cx - reach) // 20), int((cx + reach) // 20) + 1):
+                        for by in range(int((cy - reach) // 20), int((cy + reach) // 20) + 1):
+                            for net, where in pool.get((bx, by), []):
+                                if math.dist(where, (cx, cy)) <= reach:
+                                    divisors.append(("base:" + net, self.sim.sig(self.fl.literal[net])))
+                banned = mffc | fanout(inst)
+                for other in mapped.order:
+                    if other not in banned:
+                        divisors.append((out_of(other), block_sig[out_of(other)]))
+                best = None
+                # One net, either way round.
+                for name, sig in divisors:
+                    # A block output keeps its net: it takes a new driver, never another net.
+                    if sig == f and v not in mapped.outputs and (best is None or best[0] < len(mffc)):
+                        best = (len(mffc), ("net", name), v, inst, mffc)
+                    elif sig == f ^ mask and len(mffc) >= 2 and (best is None or best[0] < len(mffc) - 1):
+                        best = (len(mffc) - 1, ("INV", name), v, inst, mffc)
+                if best is None and len(mffc) >= 2:
+                    # Two nets through one cell: f = a & b (AND2), ~a & ~b (NOR2), a | b (OR2), ~a | ~b (NAND2).
+                    under = [(name, sig) for name, sig in divisors if f & ~sig & mask == 0 and sig != mask]
+                    over = [(name, sig) for name, sig in divisors if sig & ~f & mask == 0 and sig != 0]
+                    zero = [(name, sig) for name, sig in divisors if f & sig == 0 and sig != 0]
+                    one = [(name, sig) for name, sig in divisors if (~f & mask) & (~sig & mask) == 0 and sig != mask]
+                    for family, group, combine in (("AND2", under, lambda a, b: a & b),
+                                                   ("NOR2", zero, lambda a, b: ~(a | b) & mask),
+                                                   ("OR2", over, lambda a, b: a | b),
+                                                   ("NAND2", one, lambda a, b: ~(a & b) & mask)):
+                        group = sorted(group, key=lambda item: bin(item[1]).count("1"))[:160]
+                        for i in range(len(group)):
+                            if best is not None:
+                                break
+                            for j in range(i + 1, len(group)):
+                                if combine(group[i][1], group[j][1]) == f:
+                                    best = (len(mffc) - 1, (family, group[i][0], group[j][0]), v, inst, mffc)
+                                    break
+                        if best is not None:
+                            break
+                if best is not None and best[0] > 0:
+                    candidates.append(best)
+                tried += 1
+                pool_sizes += len(divisors)
+            print(f"eco_rectify: resubstitution round {round_ + 1}: {tried} cells tried against "
+                  f"{pool_sizes / max(tried, 1):.0f} nets each on average (base nets within {reach:g} um "
+                  f"and the block's own); {len(candidates)} candidates by simulation")
+            if not candidates:
+                break
+            # Proofs, all at once, with the patch in place.
+            miters = []
+            for gain, form, v, inst, mffc in candidates:
+                if form[0] == "net":
+                    value = act(form[1])
+                elif form[0] == "INV":
+                    value = act(form[1]) ^ 1
+                else:
+                    a, b = act(form[1]), act(form[2])
+                    value = {"AND2": self.aig.conj(a, b), "OR2": self.aig.disj(a, b),
+                             "NAND2": self.aig.conj(a, b) ^ 1, "NOR2": self.aig.disj(a, b) ^ 1}[form[0]]
+                miters.append(self.aig.xor(value, act(v)))
+            proved = self.prove(miters, "resub")
+            taken = 0
+            gone = set()
+            for index in sorted(range(len(candidates)), key=lambda k: -candidates[k][0]):
+                if index not in proved:
+                    continue
+                gain, form, v, inst, mffc = candidates[index]
+                # Still valid: no cell of its cone gone, and no divisor inside a cone taken this round
+                # or in its own fanout as the block now stands.
+                names = [n for n in form[1:] if not n.startswith("base:")]
+                if mffc & gone or any(mapped.driver.get(n, ("",))[0] in gone for n in names):
+                    continue
+                if any(mapped.driver.get(n, ("",))[0] in fanout(inst) for n in names):
+                    continue
+                if inst not in mapped.insts or cone(inst) != mffc:
+                    continue
+                for cell in mffc:
+                    del mapped.insts[cell]
+                    mapped.order.remove(cell)
+                for vnet in [n for n, d in mapped.driver.items() if d[0] in mffc]:
+                    del mapped.driver[vnet]
+                gone |= mffc
+                if form[0] == "net":
+                    for load, pin in loads[v]:
+                        mapped.insts[load][1][pin] = form[1]
+                else:
+                    self.count += 1
+                    cell = f"resub_{self.count}"
+                    if form[0] == "INV":
+                        mapped.insts[cell] = (CELL["INV"], {"A": form[1], "Y": v})
+                    else:
+                        mapped.insts[cell] = (two[form[0]], {"A": form[1], "B": form[2], "Y": v})
+                    mapped.order.append(cell)
+                    mapped.driver[v] = (cell, "Y")
+                    made += 1
+                removed_total += len(mffc)
+                taken += 1
+                # Loads change as cells go: later candidates of this round wait for the next.
+                loads = defaultdict(list)
+                for other in mapped.order:
+                    master, pins = mapped.insts[other]
+                    for pin, vnet in pins.items():
+                        if self.dirs[master].get(pin) == "INPUT":
+                            loads[vnet].append((other, pin))
+            print(f"eco_rectify: resubstitution round {round_ + 1}: {len(proved)} of {len(candidates)} "
+                  f"candidates proved, {taken} taken; block now {len(mapped.insts)} cells")
+            if not taken:
+                break
+        print(f"eco_rectify: resubstitution removed {removed_total} cells of the mapped block and added {made}")
 
     # OUTPUT
     def finish(self):
@@ -1740,6 +1993,10 @@ def main():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--map", help="the synthesis command that maps the patch's gates: COMMAND OUT_DIR TOP VERILOG")
+    parser.add_argument("--resub", type=float, metavar="UM",
+                        help="after mapping, rebuild cones of the block on nets the base already has within UM um")
+    parser.add_argument("--resub-control", action="store_true",
+                        help="a control of --resub: the inverters on base nets stay for it to find their complements")
     parser.add_argument("--contexts", help="a trial on these walk contexts alone (comma-separated); the patch is not written")
     args = parser.parse_args()
     pathlib.Path(args.out).mkdir(parents=True, exist_ok=True)

@@ -191,11 +191,16 @@ eco-sram-clock: eco
 
 # WHERE THE CHANGE STANDS
 # The added cells by region and kind, and a picture of them on the layout (runs/ptw_eco.png).
-.PHONY: eco-regions eco-picture
+.PHONY: eco-regions eco-picture eco-outside
 
 eco-regions: eco
 	@$(PYTHON) flow/eco_regions.py $(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/eco_changes.txt \
 	    --spares $(ECO_FLOW_DIR)/eco_cells.txt
+
+# Each added cell outside the strip and channels, with the net it serves (a generated file, committed).
+eco-outside: eco
+	@$(PYTHON) flow/eco_outside.py $(ECO_FLOW_DIR)/7_final.v $(ECO_FLOW_DIR)/7_final.def \
+	    $(ECO_FLOW_DIR)/eco_changes.txt runs/eco-outside.txt
 
 eco-picture: eco
 	@$(PYTHON) flow/eco_map.py $(ECO_FLOW_DIR)/7_final.def $(ECO_FLOW_DIR)/eco_changes.txt \

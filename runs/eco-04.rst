@@ -82,6 +82,17 @@ restart flops yellow, repair buffers cyan, spares green). Before repair 1,295 en
 by up to 451 ps (eco-03: 1,003, 342 ps): the mapped cells are smaller and slower (OR4, OR5 and OA33
 at x1), so the repair added 484 buffers for setup, where eco-03 took 335.
 
+Each of the 674 cells outside the strip and the channels is listed in runs/eco-outside.txt
+(``make eco-outside``, ``flow/eco_outside.py``, from the ECO DEF 87ee7f3b...), with its kind, its
+place, the first driver ahead of it that is not an added buffer, and the pins behind it. All 674
+are the repair's (462 setup, 194 slew, 18 hold); no patch cell or restart flop stands outside the
+strip. 609 of them (418 setup, 191 slew) sit on nets from a context's driver to the patch's inputs
+in the strip, 43 (33 setup, 10 hold) on nets from the patch or a restart flop to base pins, and 21 on
+branches towards base pins of nets that gained a patch load. The last one (``rebuffer20116``) is on
+the net of ``_060624_``, which lost its load ``_073404_/B`` to the patch's copy of that gate (context
+8's kill term). They stand from 38.6 um above the strip's lower edge to 80.2 um below it, 51.8 um
+below at the median.
+
 Clock, by ``make eco-clock`` at TT with the typical views alone:
 
 ====================================== ================= ================= =================

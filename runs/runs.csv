@@ -26,3 +26,4 @@ eco-04,1bfd71b,eco,13.0,0.0,2.6,279,0,9906.5
 signoff-eco-04,1bfd71b,signoff,32.7,0.0,5.8,0,0,9906.5
 release-1.1-ptw,3bf917d,signoff,88.3,0.0,5.8,0,0,9794.7
 release-1.1-ptw-eco,3bf917d,signoff,32.7,0.0,5.8,0,0,9906.5
+eco-05,f6c9309,rectify-trial,,,,,,

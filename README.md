@@ -114,7 +114,7 @@ Other targets:
 | `make eco-gds`, `make signoff-eco` | the ECO on the routed base layout, and its proof, own checks and whole sign-off |
 | `make eco-views`, `make eco-checks`, `make eco-handoff` | the ECO's views, the own checks on its layout, its hand-off folder |
 | `make eco-removed`, `make eco-cost` | the patch's removal list into `signoff/`, and the change's cost in the walk contexts alone |
-| `make eco-clock`, `make eco-regions`, `make eco-picture` | the new flops' clock at TT, the added cells by region, `runs/ptw_eco.png` |
+| `make eco-clock`, `make eco-regions`, `make eco-outside`, `make eco-picture` | the new flops' clock at TT, the added cells by region, each added cell outside the strip and channels with its net (`runs/eco-outside.txt`), `runs/ptw_eco.png` |
 | `make eco-equivalence`, `make eco-equivalence-bad` | the patched netlist against the ECO RTL, and the same on a planted wrong gate |
 | `make ir-split`, `make ir-maps` | the IR drop by layer and the drop maps, from the sign-off's IR files |
 | `make model`, `make eco-model`, `make model-faults` | Murphi models and their broken variants, outside CI |
@@ -159,7 +159,10 @@ Release 1.1 is signed off: run release-1.1 ended in SIGNOFF PASS for `ptw` (30 p
 commit 3bf917d (runs/release-1.1.rst). Its base DEF is route-06's and its ECO DEF that of the
 recorded run signoff-eco-04. The commits that add its record differ from 3bf917d only in this
 README, the die's note (doc/integration.rst) and runs/ (the records and run table), which no build or
-sign-off step reads; check out 3bf917d to rebuild it.
+sign-off step reads; check out 3bf917d to rebuild it. Later commits add an option of the ECO
+rectifier that the ECO stage does not use (f6c9309, for the trial eco-05) and a listing of the cells
+outside the strip (8600460, `make eco-outside`); at f6c9309 the rectifier wrote eco-04's patch byte
+for byte (runs/eco-05.rst).
 
 Release 1.0 (eco-02) stays buildable from commit 6007285, which records run release-1.0 on a
 fresh clone of b8f2856 (runs/release-1.0.rst); a clone has no tag for it, so check out 6007285.
@@ -169,10 +172,14 @@ Open:
   costs in the walk contexts alone (18 to 22 a context against 10.8). The restart arm of the state
   goes in at the registers' inputs, so the finish grant, the fill's end and the walk's start, which
   the base holds only inside its own gates, are built again in each context; the restart flop gives
-  only its complement (23 inverters); and 89 more inverters stay. eco-03 (1,343 two-input gates)
-  and eco-04 (the same mapped for area) are the two attempts so far (runs/eco-04.rst).
+  only its complement (23 inverters); and 89 more inverters stay. The target is missed after three
+  attempts: eco-03 (1,343 two-input gates), eco-04 (the same mapped for area, 479, landed) and the
+  trial eco-05 (commit f6c9309, not landed), which searched the base for nets, or pairs of nets through one
+  two-input cell, that carry any cone of the mapped patch and proved one, for 478 gates
+  (runs/eco-05.rst). The base's synthesis kept no net of the sub-terms that the change reads, so a
+  patch at these points needs some 18 to 21 cells a context.
 - 715 repair buffers carry the new nets from the strip to the contexts, 10 to 90 um away; 674 of
-  them stand outside the strip. Before repair 1,295 endpoints failed setup by up to 451 ps. The
+  them stand outside the strip, each listed with its net in runs/eco-outside.txt. Before repair 1,295 endpoints failed setup by up to 451 ps. The
   patch is mapped for area, not for delay.
 - Only 11 of the 52 spares took gates (10 NOR2x1, 1 NAND2x1): the inverter spares lie 45 um and more
   from the patch, and the patch's AND, OR, AO and OA cells have no spare.

@@ -30,7 +30,7 @@ The nets searched are every logic or register net of the base whose driver lies 
 the mean of the cone's inputs' drivers, outside the patch's fanout (no loop) and not driven by the
 patch, and the block's own nets outside the cone and its fanout. Candidates are found by 4,096-bit
 simulation signatures and taken only where SAT proves them equal with the whole patch in place; rounds
-repeat until none is taken. The closing proof against the ECO netlist at every register, clock-gate
+repeat until none is taken, four at most (the runs below stopped after one or two). The closing proof against the ECO netlist at every register, clock-gate
 and macro input is unchanged.
 
 Runs

@@ -86,6 +86,28 @@ run was then stopped, before its ECO part, because eco-04 (commit 1bfd71b) repla
 of 1,343 two-input gates by the same patch mapped onto the kit's cells (479 gates). It released
 nothing.
 
+A second run, of commit 8600460
+-------------------------------
+
+Two commits after the release add code that a build reads: an option of the ECO rectifier that the
+ECO stage does not use (f6c9309, for the trial eco-05, runs/eco-05.rst) and ``make eco-outside``
+with its script (8600460). So that the landed code is shown to rebuild the release, a fresh clone of
+8600460 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--release`` from 04:42 to 07:29
+(166 minutes)::
+
+    SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ptw-eco: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco: every step passed
+    signoff: every step passed
+
+Its base DEF has the sha256 ``d40b37f6...`` and its ECO DEF ``87ee7f3b...``, the same as above; the
+rectifier printed the same counts (1,313 gates mapped to 479 cells, 92 inverters replaced, 11
+spares) and the ECO stage added 1,206 cells. Both ``record`` checks passed (17 of 17), and the main
+figures equal the table above (setup +88.3 and +32.7 ps, hold +5.8 ps on both). Both equivalence
+proofs ended EQUIVALENT (exit 0), and every own check passed on both builds. The three pictures equal
+the committed ones pixel for pixel. runs/runs.csv has the run as rows release-1.1-recheck-ptw and
+release-1.1-recheck-ptw-eco.
+
 Not run
 -------
 
@@ -93,5 +115,6 @@ Not run
 - DRC and LVS of the handed-off GDS beyond sign-off's own, which read the same layouts.
 
 The commits that add this record, the run table's rows and the README's figures differ from 3bf917d
-only in README.md, doc/integration.rst and runs/, which no build or sign-off step reads.
+only in README.md, doc/integration.rst and runs/, which no build or sign-off step reads, and in the
+two commits named in the section above, whose build the second run shows to be the release's.
 runs/signoff.csv, which the ``record`` check reads, is unchanged.

@@ -27,3 +27,5 @@ signoff-eco-04,1bfd71b,signoff,32.7,0.0,5.8,0,0,9906.5
 release-1.1-ptw,3bf917d,signoff,88.3,0.0,5.8,0,0,9794.7
 release-1.1-ptw-eco,3bf917d,signoff,32.7,0.0,5.8,0,0,9906.5
 eco-05,f6c9309,rectify-trial,,,,,,
+release-1.1-recheck-ptw,8600460,signoff,88.3,0.0,5.8,0,0,9794.7
+release-1.1-recheck-ptw-eco,8600460,signoff,32.7,0.0,5.8,0,0,9906.5

@@ -162,7 +162,9 @@ README, the die's note (doc/integration.rst) and runs/ (the records and run tabl
 sign-off step reads; check out 3bf917d to rebuild it. Later commits add an option of the ECO
 rectifier that the ECO stage does not use (f6c9309, for the trial eco-05) and a listing of the cells
 outside the strip (8600460, `make eco-outside`); at f6c9309 the rectifier wrote eco-04's patch byte
-for byte (runs/eco-05.rst).
+for byte (runs/eco-05.rst), and a second fresh-clone `make signoff SIGNOFF_FLAGS=--release`, of
+8600460, ended in SIGNOFF PASS for `ptw` (30 passed) and `ptw-eco` (31 passed) with the same base
+and ECO DEFs and figures (run release-1.1-recheck, runs/release-1.1.rst).
 
 Release 1.0 (eco-02) stays buildable from commit 6007285, which records run release-1.0 on a
 fresh clone of b8f2856 (runs/release-1.0.rst); a clone has no tag for it, so check out 6007285.

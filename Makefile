@@ -20,7 +20,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: signoff-eco sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
+.PHONY: signoff-eco sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad scan-leaves scan-leaves-bad hold-gap xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -228,12 +228,28 @@ ci-flow:
 	$(MAKE) vt-check-bad
 	$(MAKE) outline-check-bad
 
+# HOLD MARGINS
+# Each repair stage's hold estimate set against the extracted slack, endpoint by endpoint, on
+# the layout in FLOW_DIR. The margins in flow/settings.tcl come from route-06's figures.
+HOLD_GAP_DIR ?= build/hold_gap
+HOLD_GAP_MARGIN ?= 10
+
+hold-gap:
+	@mkdir -p $(HOLD_GAP_DIR)
+	@for estimate in placement global_route extracted; do \
+	    HOLD_GAP_ESTIMATE=$$estimate HOLD_GAP_OUT=$(HOLD_GAP_DIR)/$$estimate.rpt $(LAYOUT) flow/hold_gap.tcl \
+	        > $(HOLD_GAP_DIR)/$$estimate.log 2>&1 || { tail -20 $(HOLD_GAP_DIR)/$$estimate.log; exit 1; }; \
+	done
+	$(PYTHON) flow/hold_gap.py $(HOLD_GAP_DIR)/placement.rpt $(HOLD_GAP_DIR)/global_route.rpt \
+	    $(HOLD_GAP_DIR)/extracted.rpt --margin $(HOLD_GAP_MARGIN)
+
 # SCAN, RESET, VT AND OUTLINE
 # These read the flow's final netlist and DEF as they stand and fail when they are missing;
 # make signoff builds them first. The cell models are written in the build folder from the kit's.
 CELL_MODELS = build/cells
 SCAN_NETLIST ?= $(FLOW_DIR)/7_final.v
 SCAN_OUT ?= build/scan
+SCAN_LEAVES_DEF ?= $(FLOW_DIR)/7_final.def
 SCAN_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
 SCAN_CHECK = $(PYTHON) flow/scan_check.py --simulate "$(SIMULATE_SCAN)" --bench tests/scan/ptw_scan_tb.sv
 XCHECK_MODELS = tb/models/asap7_icg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tests/xcheck/ptw_xcheck_tb.sv
@@ -252,6 +268,17 @@ scan-check-bad: $(CELL_MODELS)/cells.f
 	$(PYTHON) tests/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_OUT)/cut.v
 	$(PYTHON) tests/expect_failure.py tests/cases/flow/scan_bad.expect -- \
 	    $(SCAN_CHECK) $(SCAN_OUT)/cut.v --out $(SCAN_OUT)/cut $$(cat $(CELL_MODELS)/cells.f) $(SCAN_MODELS)
+
+# Flops of one clock leaf stay together on a chain, and the chains stay balanced.
+scan-leaves:
+	$(PYTHON) flow/scan_leaves.py $(FLOW_DIR)/7_final.def --links $(FLOW_DIR)/scan_links.tsv
+
+# The leaf check must fail on a copy with two flops of different leaves swapped.
+scan-leaves-bad:
+	@mkdir -p build/scan_leaves
+	$(PYTHON) tests/swap_scan_links.py $(SCAN_LEAVES_DEF) build/scan_leaves/swapped.def
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/scan_leaves_bad.expect -- \
+	    $(PYTHON) flow/scan_leaves.py build/scan_leaves/swapped.def
 
 # No ready, valid or acknowledge output unknown in or after reset, in a four-state run of the RTL.
 xcheck:
@@ -354,7 +381,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff/ptw
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final scan-check xcheck xcheck-netlist vt-check outline-check views-check ir-split sram-clock
+SIGNOFF_SCRIPTS = check-reports check-reports-final check-floorplan-final equivalence-final scan-check scan-leaves scan-leaves-bad xcheck xcheck-netlist vt-check outline-check views-check ir-split sram-clock
 
 signoff: gds pictures views
 	@failed=""; \

@@ -148,7 +148,7 @@ ECO_VIEWS_DIR = $(ECO_FLOW_DIR)/views
 ECO_HANDOFF_DIR ?= build/handoff-eco
 ECO_AS_BASE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
     ECO_FLOW_DIR=$(ECO_DIR)/unused HANDOFF_DIR=$(ECO_HANDOFF_DIR) SCAN_OUT=$(ECO_FLOW_DIR)/scan
-ECO_CHECKS = views-check scan-check xcheck-netlist vt-check outline-check
+ECO_CHECKS = views-check scan-check scan-leaves xcheck-netlist vt-check outline-check
 
 .PHONY: eco-views eco-views-check eco-handoff eco-checks
 

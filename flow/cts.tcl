@@ -210,6 +210,10 @@ puts "SCAN scan_en: [llength $scan_enable_buffers] buffers held after repair"
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN CHAINS BY LEAF
+stitch_scan_chains_by_leaf
+estimate_parasitics -placement
+
 foreach inst $macros {
     set pin [get_pins [$inst getName]/clk]
     puts "CLOCK [$inst getName]: [format %.1f [get_property $pin arrival_max_rise]] ps, registers\
@@ -223,7 +227,7 @@ read_sdc $sdc_file
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

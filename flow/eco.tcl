@@ -101,9 +101,9 @@ foreach name [lsort -unique $emptied] {
 # SCAN
 # The design has full scan: each new flop takes its scan twin, as every flop of the base but
 # the synchronizer stages did, with SE on scan_en. It then joins the chain of the nearest base
-# scan flop on the same clock, just ahead of that flop: it takes that flop's scan input and
-# hands it its own output. No chain gets longer by more than the new flops near it, and no
-# chain changes clock.
+# scan flop on the same clock leaf, just ahead of that flop: it takes that flop's scan input and
+# hands it its own output. Each leaf's flops stay together on their chain, and no chain
+# changes clock.
 proc eco_scan_flop {inst x y} {
     set block [ord::get_db_block]
     set twin [scan_twin_master $inst]
@@ -159,13 +159,13 @@ foreach flop $new_flops {
     set next ""
     foreach entry [lsort -integer -index 0 $by_distance] {
         lassign $entry distance inst
-        if {![dict exists $taken [$inst getName]] && [clock_source [$inst findITerm CLK]] eq $clock} {
+        if {![dict exists $taken [$inst getName]] && [[$inst findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
             set next $inst
             break
         }
     }
     if {$next eq ""} {
-        error "eco: no chain flop on $clock for [$flop getName]"
+        error "eco: no chain flop on the clock leaf of [$flop getName]"
     }
     dict set taken [$next getName] 1
     set scan_input [$next findITerm SI]

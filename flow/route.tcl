@@ -22,7 +22,7 @@ read_sdc $sdc_file
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_1_congestion_repair.rpt

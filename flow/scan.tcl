@@ -257,3 +257,308 @@ proc rebuild_buffer_tree {net_name master_name fanout branch_master_name branch_
     [lindex $loads 0] connect $net
     puts "SCAN $net_name: [llength $buffers] buffers replaced by a tree of $count in $level levels"
 }
+
+# LEAF ORDER
+# After the clock tree, the chains are stitched again leaf by leaf, in the order of a walk down
+# the tree: the leaves under one buffer follow each other, nearest first. A hold check between
+# two leaves carries the derates on their clock paths below the buffer they share, which cost
+# one to three hold buffers a link where the order followed place and arrival alone (route-07a);
+# under one parent the unshared path is a single stage.
+
+proc scan_leaf_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "scan: [$inst getName] has no clock net"
+    }
+    $net getName
+}
+
+proc distance_um {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+proc inst_point {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+proc port_point {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flops of one leaf from the one nearest a point, each next the nearest left.
+proc nearest_neighbour_order {insts start} {
+    set left {}
+    foreach inst $insts {
+        lappend left [list $inst [inst_point $inst]]
+    }
+    set order {}
+    set here $start
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance 1e12
+        set index 0
+        foreach entry $left {
+            set distance [distance_um $here [lindex $entry 1]]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst here
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# The net ahead of a clock net's driver, through buffers, inverters and clock gates.
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                return [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# Leaves in the order of a walk down the clock tree from a point, as a list of {leaf flops}.
+# At each net the branches go nearest first from where the walk stands.
+proc leaf_tour {leaf_flops start} {
+    set children {}
+    set points {}
+    dict for {leaf flops} $leaf_flops {
+        set leaf_points [lmap inst $flops { inst_point $inst }]
+        set net [[ord::get_db_block] findNet $leaf]
+        set child $leaf
+        for {set depth 0} {$depth < 64} {incr depth} {
+            dict lappend points $child {*}$leaf_points
+            set parent [clock_parent $net]
+            if {$parent eq "" || $parent eq "NULL"} break
+            set net $parent
+            set parent_name [$parent getName]
+            if {![dict exists $children $parent_name] || $child ni [dict get $children $parent_name]} {
+                dict lappend children $parent_name $child
+            }
+            set child $parent_name
+        }
+        set roots($child) 1
+    }
+    if {[array size roots] != 1} {
+        error "scan: the leaves hang on [array size roots] roots: [array names roots]"
+    }
+    set centres {}
+    dict for {node node_points} $points {
+        dict set centres $node [centre_of $node_points]
+    }
+    set tour {}
+    set here $start
+    set stack [list [list [lindex [array names roots] 0]]]
+    while {[llength $stack] > 0} {
+        set level [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[llength $level] == 0} continue
+        set best 0
+        set best_distance 1e12
+        set index 0
+        foreach node $level {
+            set distance [distance_um $here [dict get $centres $node]]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        set node [lindex $level $best]
+        lappend stack [lreplace $level $best $best]
+        if {[dict exists $leaf_flops $node]} {
+            set order [nearest_neighbour_order [dict get $leaf_flops $node] $here]
+            set here [inst_point [lindex $order end]]
+            lappend tour [list $node $order]
+        }
+        if {[dict exists $children $node]} {
+            lappend stack [dict get $children $node]
+        }
+    }
+    return $tour
+}
+
+# A chain starts on the output of its scan input's port buffer and ends at the input of its scan
+# output's. The buffers and inverters that placement put on the old first and last links go.
+proc port_buffer_of {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc chain_entry_net {port} {
+    set buffer [port_buffer_of [port_net $port]]
+    if {$buffer eq ""} {
+        error "scan: $port has no port buffer"
+    }
+    [$buffer findITerm Y] getNet
+}
+
+proc chain_exit {port} {
+    set buffer [port_buffer_of [port_net $port]]
+    if {$buffer eq ""} {
+        error "scan: $port has no port buffer"
+    }
+    $buffer findITerm A
+}
+
+# Buffers and inverters left with no load go, with their nets, back to the first cell that
+# still drives something.
+proc remove_unloaded_buffers {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {[llength $names] > 0} {
+        set next {}
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+            set driver ""
+            set loaded 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    set loaded 1
+                }
+            }
+            if {$loaded || $driver eq ""} continue
+            if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            if {$input ne "NULL"} {
+                lappend next [$input getName]
+            }
+        }
+        set names $next
+    }
+    return $removed
+}
+
+proc link_leaf_chain {index flops entry exit} {
+    set block [ord::get_db_block]
+    set previous $entry
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block scan_link_[$inst getName]]
+            $output connect $previous
+        }
+    }
+    $exit connect $previous
+}
+
+proc stitch_scan_chains_by_leaf {} {
+    global scan_chains cfg_chain
+    set core_chains [expr {$scan_chains - 1}]
+
+    # CHAIN ENDS
+    set entries {}
+    set exits {}
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        lappend entries [chain_entry_net "scan_in\[$index\]"]
+        lappend exits [chain_exit "scan_out\[$index\]"]
+    }
+
+    # LEAVES
+    set core {}
+    set cfg {}
+    foreach inst [scan_flops] {
+        set source [clock_source [$inst findITerm CLK]]
+        switch -- $source {
+            core_clk { dict lappend core [scan_leaf_of $inst] $inst }
+            cfg_clk { dict lappend cfg [scan_leaf_of $inst] $inst }
+            default { error "scan: [$inst getName] is clocked from '$source'" }
+        }
+    }
+
+    # UNSTITCH
+    set old_nets {}
+    foreach inst [scan_flops] {
+        set input [$inst findITerm SI]
+        set net [$input getNet]
+        if {$net ne "NULL"} {
+            lappend old_nets [$net getName]
+            $input disconnect
+        }
+    }
+    foreach exit $exits {
+        set net [$exit getNet]
+        if {$net ne "NULL"} {
+            lappend old_nets [$net getName]
+            $exit disconnect
+        }
+    }
+
+    # CORE CHAINS
+    # The tour is cut at the leaf boundaries nearest to equal shares.
+    set tour [leaf_tour $core [port_point "scan_in\[0\]"]]
+    set total 0
+    foreach step $tour {
+        incr total [llength [lindex $step 1]]
+    }
+    set chains {}
+    set chain {}
+    set chain_leaves 0
+    set done 0
+    foreach step $tour {
+        set count [llength [lindex $step 1]]
+        set share [expr {double($total) * ([llength $chains] + 1) / $core_chains}]
+        if {[llength $chains] < $core_chains - 1 && [llength $chain] > 0 \
+                && abs($done + $count - $share) > abs($done - $share)} {
+            lappend chains [list $chain $chain_leaves]
+            set chain {}
+            set chain_leaves 0
+        }
+        lappend chain {*}[lindex $step 1]
+        incr chain_leaves
+        incr done $count
+    }
+    lappend chains [list $chain $chain_leaves]
+    set index 0
+    foreach entry $chains {
+        lassign $entry flops leaves
+        link_leaf_chain $index $flops [lindex $entries $index] [lindex $exits $index]
+        puts "SCAN chain $index: [llength $flops] core_clk flops on $leaves leaves"
+        incr index
+    }
+
+    # CONFIGURATION CHAIN
+    set flops {}
+    set tour [leaf_tour $cfg [port_point "scan_in\[$cfg_chain\]"]]
+    foreach step $tour {
+        lappend flops {*}[lindex $step 1]
+    }
+    link_leaf_chain $cfg_chain $flops [lindex $entries $cfg_chain] [lindex $exits $cfg_chain]
+    puts "SCAN chain $cfg_chain: [llength $flops] cfg_clk flops on [llength $tour] leaves"
+
+    puts "SCAN [remove_unloaded_buffers $old_nets] buffers of the old links removed"
+}

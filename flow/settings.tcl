@@ -97,9 +97,19 @@ set scan_enable_branches 6
 set scan_enable_slew_margin 30
 
 # TIMING REPAIR
-# Margins in ps, for what routing and extraction add after the tree.
+# Margins in ps, for what routing and extraction add after the tree. The hold margins of the
+# tree and global-route repairs cover the most that each stage's estimate overstated the
+# extracted fast-corner slack on route-06, at the endpoints held near the margin. The ECO
+# keeps its own.
 set setup_margin 20
+set cts_hold_margin 7
+set route_hold_margin 7
 set hold_margin 10
+
+# The last hold repair, on extracted wires, keeps route-06's sign-off figure at the fast corner
+# (+5.8 ps), since the flow's extraction has read at or below the sign-off's at the worst
+# endpoints.
+set extracted_hold_margin 6
 
 # ROUTING
 set global_route_adjustment 0.25

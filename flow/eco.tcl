@@ -102,8 +102,9 @@ foreach name [lsort -unique $emptied] {
 # The design has full scan: each new flop takes its scan twin, as every flop of the base but
 # the synchronizer stages did, with SE on scan_en. It then joins the chain of the nearest base
 # scan flop on the same clock leaf, just ahead of that flop: it takes that flop's scan input and
-# hands it its own output. Each leaf's flops stay together on their chain, and no chain
-# changes clock.
+# hands it its own output. A new flop placed on a chain serves the next ones as a base flop
+# does, because the patch may hang more new flops on a leaf than it has base flops. Each
+# leaf's flops stay together on their chain, and no chain changes clock.
 proc eco_scan_flop {inst x y} {
     set block [ord::get_db_block]
     set twin [scan_twin_master $inst]
@@ -179,6 +180,7 @@ foreach flop $new_flops {
         $output connect $output_net
     }
     $scan_input connect $output_net
+    lappend chain_flops $flop
     puts "ECO scan [$flop getName] ([[$flop getMaster] getName], $clock) ahead of [$next getName],\
         [format %.1f [microns $distance]] um away"
 }

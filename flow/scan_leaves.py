@@ -233,12 +233,15 @@ def report_same_leaf_buffers(links, leaves):
 # SUMMARY
 def summarize(label, flops, links, leaves, locations):
     length = 0.0
+    change_length = 0.0
     longest = 0.0
     for link in links:
         if link["from"] in locations and link["to"] in locations:
             first, second = locations[link["from"]], locations[link["to"]]
             distance = abs(first[0] - second[0]) + abs(first[1] - second[1])
             length += distance
+            if link["same_leaf"] is not None and not link["same_leaf"]:
+                change_length += distance
             longest = max(longest, distance)
     flop_links = [link for link in links if link["same_leaf"] is not None]
     port_links = [link for link in links if link["same_leaf"] is None]
@@ -247,7 +250,7 @@ def summarize(label, flops, links, leaves, locations):
           f"same_leaf_buffers {sum(len(link['cells']) for link in flop_links if link['same_leaf'])} "
           f"change_buffers {sum(len(link['cells']) for link in flop_links if not link['same_leaf'])} "
           f"port_buffers {sum(len(link['cells']) for link in port_links)} "
-          f"length_um {length:.1f} longest_um {longest:.1f} "
+          f"length_um {length:.1f} change_length_um {change_length:.1f} longest_um {longest:.1f} "
           f"hold_buffers {sum(len(link['holds']) for link in links)} "
           f"shared_buffers {sum(len(link['shared']) for link in links)}")
 

@@ -25,12 +25,14 @@ global_placement -timing_driven -density $density
 stitch_scan_chains
 
 # PORT BUFFERS
-# Every switching port gets its own buffer. Inputs held by case analysis are left out by
-# buffer_ports, so they get theirs by hand.
+# Every switching port gets its own buffer. Inputs held by case analysis and the asynchronous
+# resets are left out by buffer_ports, so they get theirs by hand. The resets' buffers are held:
+# on route-07 the tree stage's repair removed the only buffer that cfg_rst_n had.
 buffer_ports -inputs -outputs
-foreach port {scan_en test_mode} {
+foreach port {scan_en test_mode core_rst_n cfg_rst_n} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+set_dont_touch [get_cells {core_rst_n_buffer* cfg_rst_n_buffer*}]
 global_placement -timing_driven -incremental -density $density
 write_db $flow_dir/4_1_global.odb
 

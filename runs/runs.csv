@@ -29,3 +29,14 @@ release-1.1-ptw-eco,3bf917d,signoff,32.7,0.0,5.8,0,0,9906.5
 eco-05,f6c9309,rectify-trial,,,,,,
 release-1.1-recheck-ptw,8600460,signoff,88.3,0.0,5.8,0,0,9794.7
 release-1.1-recheck-ptw-eco,8600460,signoff,32.7,0.0,5.8,0,0,9906.5
+route-07a,worktree,finish,81.7,0.0,8.2,0,0,9460.5
+route-07b,worktree,finish,48.5,0.0,8.3,0,0,9447.7
+route-07c,worktree,finish,87.1,0.0,8.3,0,0,9488.8
+route-07,93895bd,finish,108.3,0.0,8.6,0,0,9447.1
+signoff-04,a017593,signoff-partial,111.8,0.0,8.4,0,0,9447.1
+eco-06,a017593,eco,32.1,0.0,8.6,273,0,9551.4
+signoff-eco-06,a017593,signoff-partial,62.5,0.0,8.4,0,0,9551.4
+route-08,6916c51,finish,73.3,0.0,8.5,0,0,9441.2
+signoff-05,6916c51,signoff-partial,89.9,0.0,8.4,0,0,9441.2
+eco-07,6916c51,eco,2.9,0.0,8.5,226,0,9553.7
+signoff-eco-07,6916c51,signoff-partial-fail,29.6,0.0,8.4,0,0,9553.7

@@ -10,6 +10,34 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 
 ## Targets and results
 
+Release 1.2 is in progress and not signed off. It rebuilds both builds on a new base layout for
+area and power: the scan chains are stitched after the clock tree, leaf by leaf in the order of a
+walk down the tree, the hold margins of the repairs are derived from route-06's measured estimate
+errors, a last hold repair runs on the extracted wires (runs/route-07.rst), and the asynchronous
+resets get held port buffers (runs/route-08.rst). The RTL, constraints, limits, outline, pins, pin
+order, macro placement and synthesized netlist are those of release 1.1. The record runs
+signoff-05 and signoff-eco-07 (commit 6916c51, partial: placement, routing, power, slack,
+exceptions, constrained, clocks and electrical, and frozen on the ECO) renewed runs/signoff.csv:
+
+| Figure | route-06 (1.1) | route-08 (1.2) | eco-04 (1.1) | eco-07 (1.2) |
+|---|---|---|---|---|
+| Hold buffers | 7,110 | 2,843 | 7,110 and the ECO's 37 | 2,843 |
+| Of them ahead of scan inputs alone | 4,860 | 66 | 4,860 | 66 |
+| Scan leaf changes | 7,777 | 794 | -- | 794 |
+| Cells placed, cell area | 66,866, 9,794.7 um2 | 62,324, 9,441.2 um2 | 68,061, 9,906.5 um2 | 63,495, 9,553.7 um2 |
+| Workload power | 82.318 mW | 82.253 mW | 82.395 mW | 82.330 mW |
+| Setup, func, SS | +88.3 ps | +89.9 ps | +32.7 ps | +29.6 ps |
+| Hold, func, FF | +5.8 ps | +8.4 ps | +5.8 ps | +8.4 ps |
+| Setup, shift, SS | +5,100 ps | +5,127.3 ps | +5,100 ps | +5,127.3 ps |
+| Clock-pin slew at TT | 26.1 ps | 28.3 ps | 42.1 ps | 53.6 ps |
+| Worst slew at SS (limit 320) | 238.3 ps | 283.2 ps | 272.9 ps | 342.4 ps, over |
+| Wire length | 790,404 um | 797,150 um | 836,256 um | 844,310 um |
+
+The base route-08 passed every check of its record run and every own check. The late change eco-07
+failed the electrical check: two pins of a setup-repair net in the ECO are over the slew limit
+(runs/eco-07.rst), so release 1.2 has no signed-off late change yet, and its release run has not
+been started. Until it passes, release 1.1 below is the signed-off release.
+
 Release 1.1 holds two builds of one block: the base `ptw` (layout route-06) and the late change
 `ptw-eco` (eco-04, a small ECO on route-06 beside the splinter-cache macros), which is the build to
 hand off. Every figure comes from the release run release-1.1, which ran `make signoff
@@ -79,9 +107,11 @@ except list from the generated `signoff/ptw-eco-removed.toml`.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder (`build/handoff`, `build/handoff-eco`) |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-The landed commit builds the late change as eco-04 (release 1.1). Release 1.0's late change (eco-02) is built from
-its own commit: `git checkout 6007285`, then `make eco-gds` (or `make signoff` for the whole
-release); the base is the same route-06 in both.
+The landed commit builds the base as route-08 and the late change as eco-07 (release 1.2, not signed
+off). The
+earlier releases are built from their own commits, whose base is route-06: `git checkout 3bf917d`
+for release 1.1 (eco-04) or `git checkout 6007285` for release 1.0 (eco-02), then `make eco-gds`
+(or `make signoff` for the whole release).
 
 The hand-off of each build holds its LEF abstract, timing models at SS and FF, parasitics at each
 corner, stand-alone SDC of modes func and shift, pin order, the netlist with and without supplies,
@@ -180,22 +210,29 @@ Open:
   two-input cell, that carry any cone of the mapped patch and proved one, for 478 gates
   (runs/eco-05.rst). The base's synthesis kept no net of the sub-terms that the change reads, so a
   patch at these points needs some 18 to 21 cells a context.
-- 715 repair buffers carry the new nets from the strip to the contexts, 10 to 90 um away; 674 of
-  them stand outside the strip, each listed with its net in runs/eco-outside.txt. Before repair 1,295 endpoints failed setup by up to 451 ps. The
-  patch is mapped for area, not for delay.
-- Only 11 of the 52 spares took gates (10 NOR2x1, 1 NAND2x1): the inverter spares lie 45 um and more
-  from the patch, and the patch's AND, OR, AO and OA cells have no spare.
-- 22 of the 23 restart flops joined one clock leaf near the strip (`clknet_leaf_175_core_clk`),
-  which went from 23 to 45 sinks; its worst sink slew at TT rose from 23.0 to 42.9 ps (limit 60).
-  In eco-03 two leaves took 11 and 12; spreading them over more leaves either missed setup or
-  raised the slew further (runs/eco-03.rst).
+- eco-07 fails the slew limit at SS on two pins of a net of its setup repair (342.4 ps against 320):
+  the ECO stage repairs slew before setup and not again after. Its setup at SS, +29.6 ps, is 3.1 ps
+  under eco-04's. Release 1.2 waits on a fix and a new sign-off.
+- 694 repair buffers carry eco-07's new nets from the strip to the contexts; 671 of them stand
+  outside the strip, each listed with its net in runs/eco-outside.txt (eco-04: 715 and 674). Before
+  repair 1,121 endpoints failed setup by up to 459 ps. The patch is mapped for area, not for delay.
+- Only 12 of the 52 spares took gates in eco-07 (11 in eco-04): the inverter spares lie 45 um and
+  more from the patch, and most of the patch's AND, OR, AO and OA cells have no spare.
+- eco-07's restart flops join three leaves near the strip; 15 go on `clknet_leaf_141_core_clk`,
+  which goes from 8 to 23 sinks and from 21.9 to 57.2 ps of worst sink slew at TT (limit 60).
 - The ECO's new scan links are checked by the scan shift alone. No test pattern set was generated for
   either build.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
   ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
   sign-off's mutant count does not see (runs/mutants-02.rst).
-- Hold at FF is met by 5.8 ps (base), 6.6 ps (eco-02), 5.8 ps (eco-03) and 5.8 ps (eco-04); 4,860 of the base's 7,110 hold buffers stand
-  ahead of scan inputs, which a scan order by clock leaf would remove.
+- Hold at FF is met by 8.4 ps on route-08 (route-06: 5.8 ps). route-08 still has 2,843 hold
+  buffers: 2,240 ahead of flop data, 392 ahead of SRAM inputs and 1,195 behind input ports; the
+  flop-data kind is above route-06's 1,398. The SRAM inputs are over-repaired at global route, whose
+  estimate puts the macros' clock pins late, and port registers behind clock gates were not moved to
+  earlier taps (runs/route-07.rst). The last repair on extracted wires adds 181 buffers for one
+  endpoint, which was not looked into.
+- Scan links on route-08 are 47.2 mm long against route-06's 30.8 mm, and the worst slew at SS rose
+  from 238.3 to 283.2 ps (limit 320).
 - The two SPEF views are the same, because the platform has one set of extraction rules. The final
   netlists are built by `make views` and `make eco-views`, not committed.
 - The SRAM clock-pin slew check now runs on the ECO too (`make eco-sram-clock`, part of

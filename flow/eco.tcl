@@ -100,7 +100,7 @@ foreach name [lsort -unique $emptied] {
 
 # SCAN
 # The design has full scan: each new flop takes its scan twin, as every flop of the base but
-# the synchronizer stages did, with SE on scan_en. It then joins the chain of the nearest base
+# the synchronizer stages did. It then joins the chain of the nearest base
 # scan flop on the same clock leaf, just ahead of that flop: it takes that flop's scan input and
 # hands it its own output. A new flop placed on a chain serves the next ones as a base flop
 # does, because the patch may hang more new flops on a leaf than it has base flops. Each
@@ -124,7 +124,6 @@ proc eco_scan_flop {inst x y} {
     foreach {pin net} $pins {
         [$flop findITerm $pin] connect $net
     }
-    [$flop findITerm SE] connect [port_net scan_en]
     $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $flop setPlacementStatus PLACED
     return $flop
@@ -185,6 +184,41 @@ foreach flop $new_flops {
         [format %.1f [microns $distance]] um away"
 }
 puts "ECO scan: [llength $new_flops] new flops on the chains"
+
+# SCAN ENABLE
+# A new flop takes SE from the scan enable tree of the base, as its flops do: from the leaf net
+# of the nearest base flop whose leaf has taken fewer than eco_scan_enable_added new flops, so
+# that no leaf buffer goes far past the tree's fanout. On the port's own net (eco-07) the 23
+# flops in the strip pulled a slew buffer and then two setup-repair inverters onto the root,
+# and sign-off's slew check, which times scan_en's real edge, failed on them at SS (342.4 ps).
+set eco_scan_enable_added 4
+set enable_added {}
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    set by_distance {}
+    foreach inst $chain_flops {
+        if {[$inst getName] in $new_names} continue
+        lassign [$inst getLocation] other_x other_y
+        lappend by_distance [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
+    }
+    set enable_net ""
+    foreach entry [lsort -integer -index 0 $by_distance] {
+        set net [[[lindex $entry 1] findITerm SE] getNet]
+        if {$net eq "NULL" || [$net getName] eq "scan_en"} continue
+        set name [$net getName]
+        if {![dict exists $enable_added $name] || [dict get $enable_added $name] < $eco_scan_enable_added} {
+            set enable_net $net
+            dict incr enable_added $name
+            break
+        }
+    }
+    if {$enable_net eq ""} {
+        error "eco: no scan enable leaf for [$flop getName]"
+    }
+    [$flop findITerm SE] connect $enable_net
+    puts "ECO scan enable [$flop getName] on [$enable_net getName]"
+}
+puts "ECO scan enable: [llength $new_flops] new flops on [dict size $enable_added] leaf nets of the scan enable tree"
 global_connect
 
 # HOLD
@@ -279,7 +313,7 @@ estimate_parasitics -global_routing
 set repair_options {}
 run_hook eco_repair
 global_route -start_incremental
-# Slew and load first, then setup, then hold, each counted by the cells it adds.
+# Slew and load first, then setup, slew and load again, then hold, each counted by the cells it adds.
 proc cell_count {} {
     llength [[ord::get_db_block] getInsts]
 }
@@ -289,10 +323,14 @@ set repair_added(slew) [expr {[cell_count] - $count}]
 set count [cell_count]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
 set repair_added(setup) [expr {[cell_count] - $count}]
+# Setup repair rebuffers without looking at slew, so slew and load are repaired once more.
+set count [cell_count]
+repair_design
+set repair_added(slew_after_setup) [expr {[cell_count] - $count}]
 set count [cell_count]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 set repair_added(hold) [expr {[cell_count] - $count}]
-puts "ECO repair: cells added for slew and load $repair_added(slew), for setup $repair_added(setup), for hold $repair_added(hold)"
+puts "ECO repair: cells added for slew and load $repair_added(slew), for setup $repair_added(setup), for slew and load after setup $repair_added(slew_after_setup), for hold $repair_added(hold)"
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
 

@@ -11,10 +11,14 @@ limit at SS::
     fail slew/func/SS: 2 pins over; worst rebuffer16156/A 0.3424 ns (at most 0.32),
         rebuffer16155/Y 0.3356 ns (at most 0.32)
 
-Both are on a net of the ECO's setup repair. The stage repairs slew and load first and setup
-after, with nothing after the setup repair to mend what it leaves, so this is a fault of the ECO
-stage and not of the base. eco-07 is not signed off and is not handed off. The fix (a slew repair
-after the setup repair) and a new sign-off are still to be done.
+Both are on a net of the ECO's setup repair. When this record was first written the cause was
+taken to be the missing slew repair after the setup repair. eco-08 (runs/eco-08.rst) added that
+repair and found that it changes nothing: the two pins are two inverters that the setup repair put
+on the net of the ``scan_en`` port itself, ahead of a slew buffer that the first repair had put
+there. The stage had hung the SE pins of the 23 new flops on that port net, not on the scan enable
+tree of the base. The flow's constraints hold ``scan_en`` constant in func, so the flow's own
+repairs and reports see no slew on that net, while sign-off times its real edge. eco-07 is not
+signed off and is not handed off.
 
 ====================================== ================== ================== ==================
 Figure                                 eco-04 on route-06 eco-06 on route-07 eco-07 on route-08

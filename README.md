@@ -16,27 +16,29 @@ walk down the tree, the hold margins of the repairs are derived from route-06's 
 errors, a last hold repair runs on the extracted wires (runs/route-07.rst), and the asynchronous
 resets get held port buffers (runs/route-08.rst). The RTL, constraints, limits, outline, pins, pin
 order, macro placement and synthesized netlist are those of release 1.1. The record runs
-signoff-05 and signoff-eco-07 (commit 6916c51, partial: placement, routing, power, slack,
-exceptions, constrained, clocks and electrical, and frozen on the ECO) renewed runs/signoff.csv:
+signoff-05 (commit 6916c51) and signoff-eco-08 (commit fa7ac10), both partial (placement, routing,
+power, slack, exceptions, constrained, clocks and electrical, and frozen on the ECO), renewed
+runs/signoff.csv:
 
-| Figure | route-06 (1.1) | route-08 (1.2) | eco-04 (1.1) | eco-07 (1.2) |
+| Figure | route-06 (1.1) | route-08 (1.2) | eco-04 (1.1) | eco-08 (1.2) |
 |---|---|---|---|---|
 | Hold buffers | 7,110 | 2,843 | 7,110 and the ECO's 37 | 2,843 |
 | Of them ahead of scan inputs alone | 4,860 | 66 | 4,860 | 66 |
 | Scan leaf changes | 7,777 | 794 | -- | 794 |
-| Cells placed, cell area | 66,866, 9,794.7 um2 | 62,324, 9,441.2 um2 | 68,061, 9,906.5 um2 | 63,495, 9,553.7 um2 |
-| Workload power | 82.318 mW | 82.253 mW | 82.395 mW | 82.330 mW |
-| Setup, func, SS | +88.3 ps | +89.9 ps | +32.7 ps | +29.6 ps |
+| Cells placed, cell area | 66,866, 9,794.7 um2 | 62,324, 9,441.2 um2 | 68,061, 9,906.5 um2 | 63,521, 9,557.1 um2 |
+| Workload power | 82.318 mW | 82.253 mW | 82.395 mW | 82.332 mW |
+| Setup, func, SS | +88.3 ps | +89.9 ps | +32.7 ps | +35.5 ps |
 | Hold, func, FF | +5.8 ps | +8.4 ps | +5.8 ps | +8.4 ps |
 | Setup, shift, SS | +5,100 ps | +5,127.3 ps | +5,100 ps | +5,127.3 ps |
-| Clock-pin slew at TT | 26.1 ps | 28.3 ps | 42.1 ps | 53.6 ps |
-| Worst slew at SS (limit 320) | 238.3 ps | 283.2 ps | 272.9 ps | 342.4 ps, over |
-| Wire length | 790,404 um | 797,150 um | 836,256 um | 844,310 um |
+| Clock-pin slew at TT | 26.1 ps | 28.3 ps | 42.1 ps | 56.8 ps |
+| Worst slew at SS (limit 320) | 238.3 ps | 283.2 ps | 272.9 ps | 283.2 ps |
+| Wire length | 790,404 um | 797,150 um | 836,256 um | 844,780 um |
 
-The base route-08 passed every check of its record run and every own check. The late change eco-07
-failed the electrical check: two pins of a setup-repair net in the ECO are over the slew limit
-(runs/eco-07.rst), so release 1.2 has no signed-off late change yet, and its release run has not
-been started. Until it passes, release 1.1 below is the signed-off release.
+The base route-08 and the late change eco-08 passed every check of their record runs and every own
+check (runs/route-08.rst, runs/eco-08.rst). eco-07 before it failed the electrical check, because
+the ECO stage had put the new flops' scan enable on the port's own net (runs/eco-07.rst). The
+release run of 1.2 (whole sign-off of both builds) has not ended; until it passes, release 1.1
+below is the signed-off release.
 
 Release 1.1 holds two builds of one block: the base `ptw` (layout route-06) and the late change
 `ptw-eco` (eco-04, a small ECO on route-06 beside the splinter-cache macros), which is the build to
@@ -107,7 +109,7 @@ except list from the generated `signoff/ptw-eco-removed.toml`.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder (`build/handoff`, `build/handoff-eco`) |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-The landed commit builds the base as route-08 and the late change as eco-07 (release 1.2, not signed
+The landed commit builds the base as route-08 and the late change as eco-08 (release 1.2, not signed
 off). The
 earlier releases are built from their own commits, whose base is route-06: `git checkout 3bf917d`
 for release 1.1 (eco-04) or `git checkout 6007285` for release 1.0 (eco-02), then `make eco-gds`
@@ -210,16 +212,14 @@ Open:
   two-input cell, that carry any cone of the mapped patch and proved one, for 478 gates
   (runs/eco-05.rst). The base's synthesis kept no net of the sub-terms that the change reads, so a
   patch at these points needs some 18 to 21 cells a context.
-- eco-07 fails the slew limit at SS on two pins of a net of its setup repair (342.4 ps against 320):
-  the ECO stage repairs slew before setup and not again after. Its setup at SS, +29.6 ps, is 3.1 ps
-  under eco-04's. Release 1.2 waits on a fix and a new sign-off.
-- 694 repair buffers carry eco-07's new nets from the strip to the contexts; 671 of them stand
+- 720 repair buffers carry eco-08's new nets from the strip to the contexts; 696 of them stand
   outside the strip, each listed with its net in runs/eco-outside.txt (eco-04: 715 and 674). Before
-  repair 1,121 endpoints failed setup by up to 459 ps. The patch is mapped for area, not for delay.
-- Only 12 of the 52 spares took gates in eco-07 (11 in eco-04): the inverter spares lie 45 um and
+  repair 1,160 endpoints failed setup by up to 427 ps. The patch is mapped for area, not for delay.
+- Only 12 of the 52 spares took gates in eco-08 (11 in eco-04): the inverter spares lie 45 um and
   more from the patch, and most of the patch's AND, OR, AO and OA cells have no spare.
-- eco-07's restart flops join three leaves near the strip; 15 go on `clknet_leaf_141_core_clk`,
-  which goes from 8 to 23 sinks and from 21.9 to 57.2 ps of worst sink slew at TT (limit 60).
+- eco-08's restart flops join three leaves near the strip; 15 go on `clknet_leaf_141_core_clk`,
+  which goes from 8 to 23 sinks and to 56.8 ps of clock-pin slew at TT in sign-off (limit 60), 59.5
+  ps on the flow's own extraction.
 - The ECO's new scan links are checked by the scan shift alone. No test pattern set was generated for
   either build.
 - Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the

@@ -433,7 +433,13 @@ def start_node(chosen, macros, index_of):
         return min(candidates)[1]
     if at in index_of:
         return at
-    # The solver merges a pin's node into a grid node nearby on its rail.
+    # The solver gives a pin between two nodes of its rail the voltage of the node at or before
+    # it along the rail: on route-08, filler pins 0.09 to 0.108 um past a node read that node's
+    # voltage, not that of the nearer node ahead, and a worst-pin path from the nearest node
+    # missed the pin's drop by 2.27%. The nearest node stands in where no node lies before it.
+    rail = [one for one in index_of if one[0] == at[0] and one[2] == at[2] and one[1] <= at[1]]
+    if rail:
+        return max(rail, key=lambda one: one[1])
     return min((one for one in index_of if one[0] == at[0]), key=lambda one: (one[1] - at[1]) ** 2 + (one[2] - at[2]) ** 2)
 
 

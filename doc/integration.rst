@@ -8,8 +8,9 @@ place, supply, clock, time and test the block. Ports, registers and their behavi
 
 ``make handoff`` writes the views below from the flow's final layout into ``build/handoff/``, with a
 ``MANIFEST`` of their sizes and SHA-256 digests. It runs the abstract and constraint checks first and
-stops if either fails. Every figure in this note was measured on the route-06 layout (commit 912c314)
-and its sign-off run signoff-02.
+stops if either fails. Every figure in this note was measured on the route-08 layout of release 1.2
+(commit fa7ac10, base DEF sha256 ``5138f61b...``) and its record run signoff-05, unless it names
+another run.
 
 ==================================== ===========================================================
 File                                 Contents
@@ -26,29 +27,31 @@ File                                 Contents
 ``ptw_clock_latency_*.txt``           clock latency at SS and FF
 ==================================== ===========================================================
 
-The hand-off of route-06, as ``make handoff`` wrote it (the first 16
-hex digits of each digest; ``MANIFEST`` has them whole):
+The hand-off of route-08, as ``make handoff`` wrote it at commit fa7ac10 (the first 16 hex digits of
+each digest; ``MANIFEST`` has them whole):
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  153,726,824 86a98a630dca3b52
+``ptw.gds``                  154,928,590 010a776b51256cf5
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,254,169   49835cef789d0925
-``ptw_FF.lib``               1,646,990   6180edf9eb0e2af1
-``ptw_FF.spef``              118,005,521 70dfc162771ea400
-``ptw_SS.lib``               1,637,233   e6ce309449cc3aad
-``ptw_SS.spef``              118,005,521 70dfc162771ea400
-``ptw_clock_latency_FF.txt`` 319         f3619d78cb8fc5a1
-``ptw_clock_latency_SS.txt`` 319         084662f76c59b385
-``ptw_func.sdc``             7,930       9956782c33fd7a28
-``ptw_pg.v``                 11,405,439  2d789fad4176f02e
+``ptw.v``                    8,900,443   dc29278ef5e85c4a
+``ptw_FF.lib``               1,640,873   9fbdc6b18aeff846
+``ptw_FF.spef``              117,367,904 7b3a9f048dc2b105
+``ptw_SS.lib``               1,637,418   eda8d695d1146b8d
+``ptw_SS.spef``              117,367,904 7b3a9f048dc2b105
+``ptw_clock_latency_FF.txt`` 319         ff5c3fce33752992
+``ptw_clock_latency_SS.txt`` 319         69351dee8417b55f
+``ptw_func.sdc``             8,030       484cad80caa206b9
+``ptw_pg.v``                 10,915,453  dcdc02ffb787ae32
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,781       5a574d9e17e2c89b
+``ptw_shift.sdc``            7,741       c91e5f3d3945345b
 ============================ =========== ================================================================
 
 The GDS holds the time at which it was written, so its digest changes with every build while its
-content does not. The two SPEF files are the same (see Constraints and models).
+content does not. The two SPEF files are the same (see Constraints and models). The abstract and the
+pin list are byte for byte those of releases 1.0 and 1.1: outline, pins, pin order, obstructions,
+supply straps and macro placement have not changed.
 
 Placement
 ---------
@@ -92,23 +95,23 @@ gates.
 ========== ========== ====== =========== ========== ========== ===========
 Corner     Clock      Sinks  Count       Least (ps) Mean (ps)  Most (ps)
 ========== ========== ====== =========== ========== ========== ===========
-SS         core_clk   flops  10,829      294.3      340.9      397.0
-SS         core_clk   SRAMs  16          277.0      310.6      344.2
-SS         cfg_clk    flops  265         134.4      147.4      160.6
-FF         core_clk   flops  10,829      169.7      202.4      237.0
-FF         core_clk   SRAMs  16          168.0      190.4      211.4
-FF         cfg_clk    flops  265         77.2       84.5       92.6
+SS         core_clk   flops  10,829      297.8      338.3      387.7
+SS         core_clk   SRAMs  16          261.8      310.2      344.4
+SS         cfg_clk    flops  265         146.8      160.9      174.2
+FF         core_clk   flops  10,829      166.9      191.5      221.6
+FF         core_clk   SRAMs  16          160.2      179.8      197.7
+FF         cfg_clk    flops  265         83.5       92.7       101.4
 ========== ========== ====== =========== ========== ========== ===========
 
-These come from the timing-model sessions of ``make views-lib`` on the extracted route-06 layout,
+These come from the timing-model sessions of ``make views-lib`` on the extracted route-08 layout,
 mode func (``ptw_clock_latency_SS.txt`` and ``ptw_clock_latency_FF.txt``). A real edge at the port
 adds to them, about 15 ps at SS for a 40 ps transition. The timing models carry the tree's delay as
 clock-tree-path tables over the input transition, without derates, and at an ideal edge their values
 lie inside the ranges above.
 
 The port budgets count from the mean arrival at the block's registers. The die's tree must therefore
-bring ``core_clk`` to the port about 341 ps (SS) and 202 ps (FF) ahead of the die's own registers that
-talk to ``ptw``, and ``cfg_clk`` about 147 ps and 85 ps ahead.
+bring ``core_clk`` to the port about 338 ps (SS) and 192 ps (FF) ahead of the die's own registers that
+talk to ``ptw``, and ``cfg_clk`` about 161 ps and 93 ps ahead.
 
 Supplies
 --------
@@ -145,14 +148,14 @@ clock arrival lies nearest the mean at SS and FF together.
 ========== =========================================================== ===============================
 Clock      Reference register in func                                  in shift
 ========== =========================================================== ===============================
-core_clk   ``u_walk.g_ctx[14].gtable[20]$_DFFE_PP_/CLK``                 ``u_walk.g_ctx[2].pend$_DFF_P_/CLK``
-cfg_clk    ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK``                 the same
+core_clk   ``u_miss.g_entry[1].entry_request[2]$_DFF_P_/CLK``            ``u_inv.act_dom[3]$_DFFE_PP_/CLK``
+cfg_clk    ``u_regs.cfg_send_dt_base[26]$_DFFE_PP_/CLK``                 the same
 ========== =========================================================== ===============================
 
 Names of pins and registers need the instance's path in front of them at the die. ``make
 views-sdc-check`` reads each file into OpenSTA with ``ptw.v`` and requires that every object matches
 and that as many endpoints have a setup check and a hold check as under the source: 23,884 and 23,880
-in func, and 5,440 and 2,871 in shift.
+in func, and 5,779 and 3,210 in shift (``make handoff`` at commit fa7ac10).
 
 ================= ===== ============= ==============
 Ports             Clock Input (ps)    Output (ps)
@@ -171,7 +174,7 @@ driver would count into every arc. ``ptw_SS.lib`` is at 0.63 V and 100 C, ``ptw_
 derates every cell counts these twice on the arcs of ``ptw``. Their clock-tree-path tables hold no
 derate. Exceptions with ``-to``, which inside the block are the clock crossings, are left out of the
 models, and that can make them tighter than the block. Their area is that of the cells and macros
-(23,554 um2), not of the outline.
+(23,200.7 um2 on route-08), not of the outline.
 
 Both SPEF files come from the platform's one set of extraction rules and are the same. The flow itself
 writes one extraction without a corner, and sign-off writes its own for each corner in its run folder.
@@ -187,12 +190,28 @@ complement of what went in.
 ===== ======== ===== ================= ================== ==================
 Chain Clock    Flops Input             Output             Output against input
 ===== ======== ===== ================= ================== ==================
-0-5   core_clk 1,545 ``scan_in[0-5]``  ``scan_out[0-5]``  inverted
-6     core_clk 1,544 ``scan_in[6]``    ``scan_out[6]``    the same
+0     core_clk 1,543 ``scan_in[0]``    ``scan_out[0]``    inverted
+1     core_clk 1,548 ``scan_in[1]``    ``scan_out[1]``    the same
+2     core_clk 1,546 ``scan_in[2]``    ``scan_out[2]``    the same
+3     core_clk 1,546 ``scan_in[3]``    ``scan_out[3]``    the same
+4     core_clk 1,540 ``scan_in[4]``    ``scan_out[4]``    the same
+5     core_clk 1,550 ``scan_in[5]``    ``scan_out[5]``    the same
+6     core_clk 1,541 ``scan_in[6]``    ``scan_out[6]``    inverted
 7     cfg_clk  256   ``scan_in[7]``    ``scan_out[7]``    the same
 ===== ======== ===== ================= ================== ==================
 
-We traced the lengths in the final netlist of route-06, and ``make scan-check`` shifts a pattern
+The order of the flops on the chains is set after the clock tree is built (release 1.2; releases 1.0
+and 1.1 stitched them by place before the tree, and their lengths differ). The flops of one leaf of
+the tree follow each other on one chain, in nearest-neighbour order from the flop nearest to where
+the chain comes in. The leaves follow the order of a walk down the tree, the leaves under one tree
+buffer one after the other, nearest first. Chains 0 to 6 are cut from that walk at leaf boundaries so
+that their lengths lie within one leaf's sinks of each other (the largest leaf has 34). On route-08
+the chains change leaf 794 times, 68 of those links carry a hold buffer, and no link between two
+flops of one leaf carries one (runs/route-08.rst, ``make scan-leaves``). The scan ports, their edges
+and their order are those of release 1.1. A test program must therefore be generated from the
+netlist of the build it tests: the chain order of release 1.1 does not hold for 1.2.
+
+We traced the lengths in the final netlist of route-08, and ``make scan-check`` shifts a pattern
 through all eight chains (11,070 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
 clocks at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` takes both resets past their
 synchronizers, so the tester drives each reset directly and must hold both still while it shifts.
@@ -224,60 +243,62 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on route-06. Release 1.0 handed off eco-02. Release 1.1 hands off eco-04, the same
-RTL change put in at its rectification points and mapped onto the kit's cells: 479 gates (11 of them
-on spares) and 23 restart flops, all in the ECO strip under the splinter band, 715 repair buffers
-along the new nets, and the 11 spares' ties removed; no other cell of the base is removed, moved or
-resized (*eco-04*, runs/eco-04.rst). ``make eco-handoff`` writes its views in the same form into
-``build/handoff-eco/``. Its outline, pins, pin order, obstructions, supply straps and macros are
-those of route-06, and its ``ptw.lef`` and ``ptw_pins.txt`` are byte for byte the base's. Sign-off's
-frozen check holds every cell of the base in place but the 11 ties that
-``signoff/ptw-eco-removed.toml`` lists. The figures below were measured on eco-04 (commit 1bfd71b);
-the release run of 1.1 (a fresh clone of commit 3bf917d) rebuilt the same final DEF.
+laid out as an ECO on the base. Release 1.2 hands off eco-08, made on route-08 by the same patch,
+rectifier and ECO stage as release 1.1's eco-04 on route-06: 478 gates (12 of them on spares) and 23
+restart flops, all in the ECO strip under the splinter band, 720 repair buffers along the new nets,
+and the 12 spares' ties removed; no other cell of the base is removed, moved or resized (runs/eco-08.rst).
+``make eco-handoff`` writes its views in the same form into ``build/handoff-eco/``. Its outline, pins,
+pin order, obstructions, supply straps and macros are the base's, and its ``ptw.lef`` and
+``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
+place but the 12 ties that ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured
+on eco-08 at commit fa7ac10 (ECO DEF sha256 ``454d9d01...``) and its record run signoff-eco-08.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  157,997,242 2c051ae9fe5881fc
+``ptw.gds``                  159,443,388 1d3232e7b6bff952
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,379,349   0c44af32c5e213d1
-``ptw_FF.lib``               1,648,620   32393e843925b21b
-``ptw_FF.spef``              126,572,058 2c5aa8a0ff57dc9a
-``ptw_SS.lib``               1,638,678   44622215d26555e3
-``ptw_SS.spef``              126,572,058 2c5aa8a0ff57dc9a
-``ptw_clock_latency_FF.txt`` 319         ae8b9b0ade14b81b
-``ptw_clock_latency_SS.txt`` 319         1742e3cb694da732
-``ptw_func.sdc``             7,930       3efb2799a2bfd9ac
-``ptw_pg.v``                 11,566,469  acdfbaf386bc76a0
+``ptw.v``                    9,026,227   ebee36ad4442e81b
+``ptw_FF.lib``               1,640,105   47581024cdb285a3
+``ptw_FF.spef``              126,159,090 8345fabfe433b1f5
+``ptw_SS.lib``               1,637,450   fcd2224087a55e8d
+``ptw_SS.spef``              126,159,090 8345fabfe433b1f5
+``ptw_clock_latency_FF.txt`` 319         c96b537e1ac91f87
+``ptw_clock_latency_SS.txt`` 319         ee34c0838b0911d7
+``ptw_func.sdc``             8,050       194ffe14066c4a43
+``ptw_pg.v``                 11,077,147  cbe826b3906bde32
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,721       c0f2028e08d63d5b
+``ptw_shift.sdc``            7,721       46d1317d3d7ce70e
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- The clock latency moves by under 1 ps against eco-03. At SS ``core_clk`` reaches its 10,852 flops
-  between 296.2 and 404.8 ps (mean 343.4), and at FF between 170.3 and 238.1 ps (mean 203.8). The
-  SRAMs and ``cfg_clk`` are as in the latency files.
-- The constraint views name other reference registers: ``u_walk.g_ctx[14].htable[48]$_DFFE_PP_/CLK``
-  in func and ``u_lookup.rd_sweep$_DFF_P_/CLK`` in shift for ``core_clk``, and
-  ``u_regs.cfg_send_dt_base[23]$_DFFE_PP_/CLK`` for ``cfg_clk`` in both. The budgets are the same.
-- The 23 restart flops of the change are scan flops near the strip: 22 on ``clknet_leaf_175_core_clk``
-  (23 sinks in the base, 45 now; worst sink slew at TT 23.0 ps in the base, 42.9 ps now) and one on
-  ``clknet_leaf_133_core_clk`` (14 sinks to 15, 22.3 ps to 25.8 ps). At TT their clock arrives 288.3
-  to 296.0 ps after the port, -12.3 to +5.8 ps against their own contexts' flops. Each stands in the
-  chain just ahead of the nearest base flop on its clock; the chains hold 11,093 flops in all, and
-  the scan check shifts a pattern through all eight.
+- At SS ``core_clk`` reaches its 10,852 flops between 298.4 and 390.8 ps (mean 340.0), and at FF
+  between 167.6 and 224.5 ps (mean 192.5), within 2 ps of the base. The SRAMs and ``cfg_clk`` are as
+  in the latency files.
+- The constraint views name other reference registers for ``core_clk``:
+  ``u_miss.g_entry[2].entry_request[58]$_DFF_P_/CLK`` in func and ``u_fill.filter_hit$_DFF_P_/CLK``
+  in shift; ``cfg_clk`` keeps ``u_regs.cfg_send_dt_base[26]$_DFFE_PP_/CLK``. The budgets are the same.
+- The 23 restart flops of the change are scan flops near the strip: 15 on ``clknet_leaf_141_core_clk``
+  (8 sinks in the base, 23 now; 56.8 ps of clock-pin slew at TT in sign-off, limit 60), 6 on leaf
+  142 (14 to 20 sinks) and 2 on leaf 140 (14 to 16). At TT their clock arrives 285.4 to 302.6 ps
+  after the port, -13.8 to +17.1 ps against their own contexts' flops (``make eco-clock``). Each
+  stands on chain 5 next to a flop of its own leaf, which makes chain 5 1,573 flops long and
+  inverting; the other chains are the base's. The chains hold 11,093 flops in all, and the scan
+  check shifts a pattern through all eight. Their scan enable comes from the base's scan enable
+  tree, at most four new flops on one of its leaf nets.
 
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. Release 1.1 hands off eco-04;
-  release 1.0's eco-02 is built from its own commit, as the README says.
+- The late change is a patch on this layout, so two builds exist. Release 1.2 hands off eco-08;
+  release 1.1's eco-04 and release 1.0's eco-02 are built from their own commits, as the README says.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.
-- Hold at FF is met with 5.8 ps to spare. Flat timing at a top has read hold 4 to 6 ps worse than a
-  block alone on this kit, so the die should time ``ptw`` flat or keep that margin.
+- Hold at FF is met with 8.4 ps to spare in both builds. Flat timing at a top has read hold 4 to 6 ps
+  worse than a block alone on this kit, so the die should time ``ptw`` flat or keep that margin.
+- The clock leaf of 15 restart flops in eco-08 is 3.2 ps under the clock-pin slew limit at TT.
 
 What was not run
 ----------------

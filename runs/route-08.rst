@@ -8,7 +8,9 @@ logic with no buffer. route-08 is the same flow with one change at placement: ``
 and the two are held (dont_touch) so that no repair removes them. The first try named the buffers
 wrongly (the command adds a number to the name), and the placement report rules caught the
 warning. Every figure below comes from commit 6916c51 (``make finish``, base DEF sha256
-``50a6df11...``) unless a line says otherwise.
+``5138f61b...``) unless a line says otherwise. The first version of this record gave the digest as
+``50a6df11...``, which is not that of the DEF that the flow wrote (its log prints ``5138f61b...``,
+and the release run rebuilt the same file).
 
 The extra buffers change global placement, so route-08 is a new layout and not route-07 with two
 cells more: placement, tree and repairs all differ. The synthesized netlist, outline, pins, pin

@@ -126,7 +126,7 @@ Sign-off's static IR-drop run assumes bumps of each rail on a 50 um pitch over t
 bumps offset by half a pitch in x and in y, each fed as one point on the nearest M9 strap of its rail.
 In block coordinates the VDD bumps stand at x = 32.4 + 50 i, y = 13.56 + 50 j and the VSS bumps at
 x = 7.4 + 50 i, y = 38.56 + 50 j, and a strap of each rail passes within 2 um of every bump centre.
-The die must give that pitch or a finer one. On signoff-02 the worst drop was 1.37% (9.6 mV) on VDD
+The die must give that pitch or a finer one. On route-08, in the release run release-1.2, the worst drop was 1.37% (9.6 mV) on VDD
 and 1.30% on VSS, at the walk caches in the south-east corner, against the block's 3%. The die's own
 drop above M9 adds to it.
 
@@ -304,7 +304,7 @@ What was not run
 ----------------
 
 - ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v`` beyond sign-off's own, which
-  ran on the same layout in signoff-02.
+  ran on the same layouts in the release run release-1.2.
 - The timing models were not compared with flat timing of the block at a top, and there is no model of
   mode shift and none at TT.
 - The abstract was tried in R0 only, with five routed nets, and not at a die.

@@ -42,3 +42,6 @@ eco-07,6916c51,eco,2.9,0.0,8.5,226,0,9553.7
 signoff-eco-07,6916c51,signoff-partial-fail,29.6,0.0,8.4,0,0,9553.7
 eco-08,fa7ac10,eco,9.7,0.0,8.5,181,0,9557.1
 signoff-eco-08,fa7ac10,signoff-partial,35.5,0.0,8.4,0,0,9557.1
+release-1.2-702a616-ptw,702a616,signoff-own-check-fail,89.9,0.0,8.4,0,0,9441.2
+release-1.2-ptw,3703f73,signoff,89.9,0.0,8.4,0,0,9441.2
+release-1.2-ptw-eco,3703f73,signoff,35.5,0.0,8.4,0,0,9557.1

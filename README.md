@@ -10,19 +10,22 @@ flat block in ASAP7 at 800 MHz, placed four times on the server IO die.
 
 ## Targets and results
 
-Release 1.2 is in progress and not signed off. It rebuilds both builds on a new base layout for
-area and power: the scan chains are stitched after the clock tree, leaf by leaf in the order of a
-walk down the tree, the hold margins of the repairs are derived from route-06's measured estimate
-errors, a last hold repair runs on the extracted wires (runs/route-07.rst), and the asynchronous
-resets get held port buffers (runs/route-08.rst). The RTL, constraints, limits, outline, pins, pin
-order, macro placement and synthesized netlist are those of release 1.1. The record runs
-signoff-05 (commit 6916c51) and signoff-eco-08 (commit fa7ac10), both partial (placement, routing,
-power, slack, exceptions, constrained, clocks and electrical, and frozen on the ECO), renewed
-runs/signoff.csv:
+Release 1.2 holds two builds of one block: the base `ptw` (layout route-08) and the late change
+`ptw-eco` (eco-08 on route-08), which is the build to hand off. It rebuilds both builds on a new
+base layout for area and power: the scan chains are stitched after the clock tree, leaf by leaf in
+the order of a walk down the tree, the hold margins of the repairs are derived from route-06's
+measured estimate errors, a last hold repair runs on the extracted wires (runs/route-07.rst), and
+the asynchronous resets get held port buffers (runs/route-08.rst). The ECO stage hangs the new
+flops' scan enable on the base's scan enable tree (runs/eco-08.rst). The RTL, constraints, limits,
+outline, pins, pin order, macro placement and synthesized netlist are those of release 1.1. Every
+figure below comes from the release run release-1.2, which ran `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of commit 3703f73 with an empty build folder (runs/release-1.2.rst):
+`SIGNOFF PASS ptw: 30 passed` and `SIGNOFF PASS ptw-eco: 31 passed` at the release bars, with every
+own check passing (`signoff: every step passed`).
 
 | Figure | route-06 (1.1) | route-08 (1.2) | eco-04 (1.1) | eco-08 (1.2) |
 |---|---|---|---|---|
-| Hold buffers | 7,110 | 2,843 | 7,110 and the ECO's 37 | 2,843 |
+| Hold buffers | 7,110 | 2,843 | 7,147 | 2,843 |
 | Of them ahead of scan inputs alone | 4,860 | 66 | 4,860 | 66 |
 | Scan leaf changes | 7,777 | 794 | -- | 794 |
 | Cells placed, cell area | 66,866, 9,794.7 um2 | 62,324, 9,441.2 um2 | 68,061, 9,906.5 um2 | 63,521, 9,557.1 um2 |
@@ -30,19 +33,20 @@ runs/signoff.csv:
 | Setup, func, SS | +88.3 ps | +89.9 ps | +32.7 ps | +35.5 ps |
 | Hold, func, FF | +5.8 ps | +8.4 ps | +5.8 ps | +8.4 ps |
 | Setup, shift, SS | +5,100 ps | +5,127.3 ps | +5,100 ps | +5,127.3 ps |
-| Clock-pin slew at TT | 26.1 ps | 28.3 ps | 42.1 ps | 56.8 ps |
+| Clock-pin slew at TT (limit 60) | 26.1 ps | 28.3 ps | 42.1 ps | 56.8 ps |
 | Worst slew at SS (limit 320) | 238.3 ps | 283.2 ps | 272.9 ps | 283.2 ps |
+| Static IR drop, VDD and VSS (limit 3%) | 1.37%, 1.30% | 1.37%, 1.30% | 1.37%, 1.30% | 1.37%, 1.30% |
 | Wire length | 790,404 um | 797,150 um | 836,256 um | 844,780 um |
 
-The base route-08 and the late change eco-08 passed every check of their record runs and every own
-check (runs/route-08.rst, runs/eco-08.rst). eco-07 before it failed the electrical check, because
-the ECO stage had put the new flops' scan enable on the port's own net (runs/eco-07.rst). The
-release run of 1.2 (whole sign-off of both builds) has not ended; until it passes, release 1.1
-below is the signed-off release.
+The hold buffers (counted by `flow/hold_buffers.py` on route-08's netlist; the ECO adds none), the
+scan figures and the 1.1 columns come from the runs named in runs/route-08.rst and
+runs/release-1.1.rst. Lookup rate (800 M/s), hit latency (5 cycles), synthesized cells (49,773 and
+49,853), coverage (100% of lines and branches), mutants, DRC, LVS, crossings and equivalence are as
+in release 1.1 below, and sign-off's `record` check compared the main figures of both builds with
+runs/signoff.csv. Setup at SS and hold at FF are above release 1.1's in both builds.
 
-Release 1.1 holds two builds of one block: the base `ptw` (layout route-06) and the late change
-`ptw-eco` (eco-04, a small ECO on route-06 beside the splinter-cache macros), which is the build to
-hand off. Every figure comes from the release run release-1.1, which ran `make signoff
+Release 1.1 held two builds of one block: the base `ptw` (layout route-06) and the late change
+`ptw-eco` (eco-04, a small ECO on route-06 beside the splinter-cache macros). Every figure comes from the release run release-1.1, which ran `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of commit 3bf917d with an empty build folder
 (runs/release-1.1.rst). Release 1.0 (eco-02) is described in runs/release-1.0.rst.
 
@@ -109,8 +113,7 @@ except list from the generated `signoff/ptw-eco-removed.toml`.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder (`build/handoff`, `build/handoff-eco`) |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-The landed commit builds the base as route-08 and the late change as eco-08 (release 1.2, not signed
-off). The
+The landed commit builds the base as route-08 and the late change as eco-08 (release 1.2). The
 earlier releases are built from their own commits, whose base is route-06: `git checkout 3bf917d`
 for release 1.1 (eco-04) or `git checkout 6007285` for release 1.0 (eco-02), then `make eco-gds`
 (or `make signoff` for the whole release).
@@ -186,7 +189,14 @@ setup and hold met in both modes, the IR drop at 1.37% and 1.30% of 3%, full sca
 sign-off check passing; the hand-off views of both, compared by the sign-off, with
 `doc/integration.rst`.
 
-Release 1.1 is signed off: run release-1.1 ended in SIGNOFF PASS for `ptw` (30 passed) and for
+Release 1.2 is signed off: run release-1.2 ended in SIGNOFF PASS for `ptw` (30 passed) and for
+`ptw-eco` (31 passed) at the release bars, with every own check passing, from a fresh clone of
+commit 3703f73 (runs/release-1.2.rst). Its base DEF is route-08's and its ECO DEF that of the record
+run signoff-eco-08. The commits after 3703f73 change only this README, doc/integration.rst and runs/, which no build or
+sign-off step reads. An earlier release run of 702a616 passed the base's sign-off and failed the
+project's IR split, whose start-node rule was then corrected (commit 5da6d68).
+
+Release 1.1 was signed off: run release-1.1 ended in SIGNOFF PASS for `ptw` (30 passed) and for
 `ptw-eco` (31 passed) at the release bars, with every own check passing, from a fresh clone of
 commit 3bf917d (runs/release-1.1.rst). Its base DEF is route-06's and its ECO DEF that of the
 recorded run signoff-eco-04. The commits that add its record differ from 3bf917d only in this

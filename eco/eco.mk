@@ -167,8 +167,18 @@ eco-checks: eco-views
 	    $(ECO_AS_BASE) $$step || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory eco-sram-clock || failed="$$failed eco-sram-clock"; \
+	$(MAKE) --no-print-directory scan-leaves-eco-bad || failed="$$failed scan-leaves-eco-bad"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every step passed"
+
+# The leaf check's rule for the late change's own leaf must fail on a copy of the ECO's DEF in
+# which that leaf's clock buffer hangs on a tree buffer whose leaves stand beside no run of it.
+.PHONY: scan-leaves-eco-bad
+scan-leaves-eco-bad: eco
+	@mkdir -p build/scan_leaves
+	$(PYTHON) tests/move_eco_clock.py $(ECO_FLOW_DIR)/7_final.def build/scan_leaves/eco_moved.def
+	$(PYTHON) tests/expect_failure.py tests/cases/flow/scan_leaves_eco_bad.expect -- \
+	    $(PYTHON) flow/scan_leaves.py build/scan_leaves/eco_moved.def
 
 # CLOCK OF THE NEW FLOPS AND OF THE MACROS
 # Clock slew and latency of the new flops against their contexts' flops at the typical corner,

@@ -98,13 +98,71 @@ foreach name [lsort -unique $emptied] {
     }
 }
 
+# CLOCK OF THE NEW FLOPS
+# The new flops get a leaf of their own: one clock buffer, on the parent net of the leaves that
+# the patch gave them (the tree buffer whose leaves lie nearest the strip), at the centre of the
+# flops and driving only them. It stands at the level of those leaves, so its flops' clock arrives
+# as theirs does. In eco-08 the flops hung on the base's leaves, and the 8-sink leaf
+# clknet_leaf_141_core_clk, a BUFx4f, took 15 of them to 23 sinks and 56.8 ps of clock-pin slew at
+# TT (runs/eco-08.rst). The master is that of the leaves of 14 to 16 sinks under the same parent
+# (BUFx6f, 25 to 26 ps at TT on route-08); the 23 flops stand closer together than those sinks.
+set eco_clock_buffer BUFx6f_ASAP7_75t_R
+set eco_clock_name clkbuf_eco_restart_core_clk
+set eco_clock_net_name clknet_eco_restart_core_clk
+set parent_count {}
+set flop_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master x y
+    if {![string match DFF* $master]} continue
+    lappend flop_cells [list $name $x $y]
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "Y"} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq ""} {
+        error "eco: the leaf [$leaf getName] of $name has no driver"
+    }
+    dict incr parent_count [[[$leaf_driver findITerm A] getNet] getName]
+}
+set parent_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $parent_count] 0]
+set parent_net [$block findNet $parent_name]
+set sum_x 0.0
+set sum_y 0.0
+foreach entry $flop_cells {
+    lassign $entry name x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set clock_x [expr {$sum_x / [llength $flop_cells]}]
+set clock_y [expr {$sum_y / [llength $flop_cells]}]
+set clock_inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $eco_clock_name]
+set clock_net [odb::dbNet_create $block $eco_clock_net_name]
+$clock_net setSigType CLOCK
+[$clock_inst findITerm A] connect $parent_net
+[$clock_inst findITerm Y] connect $clock_net
+$clock_inst setLocation [ord::microns_to_dbu $clock_x] [ord::microns_to_dbu $clock_y]
+$clock_inst setPlacementStatus PLACED
+foreach entry $flop_cells {
+    set iterm [[$block findInst [lindex $entry 0]] findITerm CLK]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $clock_net
+}
+puts "ECO clock $eco_clock_name ($eco_clock_buffer) on $parent_name at [format {%.2f %.2f} $clock_x $clock_y],\
+    driving [llength $flop_cells] new flops on $eco_clock_net_name"
+
 # SCAN
-# The design has full scan: each new flop takes its scan twin, as every flop of the base but
-# the synchronizer stages did. It then joins the chain of the nearest base
-# scan flop on the same clock leaf, just ahead of that flop: it takes that flop's scan input and
-# hands it its own output. A new flop placed on a chain serves the next ones as a base flop
-# does, because the patch may hang more new flops on a leaf than it has base flops. Each
-# leaf's flops stay together on their chain, and no chain changes clock.
+# The design has full scan: each new flop takes its scan twin, as every flop of the base but the
+# synchronizer stages did. The chains keep the base's rule (doc/integration.rst, scan chains):
+# the flops of one leaf follow each other on one chain, and the leaves under one tree buffer
+# follow each other. The new flops' leaf is one run, ahead of the first flop of the run of a
+# leaf under the same tree buffer, the one nearest the new leaf's buffer: the run takes that
+# flop's scan input and hands it the run's output. Inside the run the flops go in
+# nearest-neighbour order from the one farthest from that flop, so the run ends beside it.
+# No chain changes clock.
 proc eco_scan_flop {inst x y} {
     set block [ord::get_db_block]
     set twin [scan_twin_master $inst]
@@ -129,6 +187,12 @@ proc eco_scan_flop {inst x y} {
     return $flop
 }
 
+proc distance_dbu {first second} {
+    lassign [$first getLocation] x0 y0
+    lassign [$second getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
 set new_flops {}
 foreach cell $eco_cells {
     lassign $cell name master x y
@@ -144,46 +208,94 @@ foreach inst [scan_flops] {
         lappend chain_flops $inst
     }
 }
-set taken {}
 foreach flop $new_flops {
-    set clock [clock_source [$flop findITerm CLK]]
-    if {$clock eq ""} {
+    if {[clock_source [$flop findITerm CLK]] eq ""} {
         error "eco: new flop [$flop getName] has no clock port behind its clock pin"
     }
-    lassign [$flop getLocation] x y
-    set by_distance {}
-    foreach inst $chain_flops {
-        lassign [$inst getLocation] other_x other_y
-        lappend by_distance [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $inst]
+}
+
+# The sibling leaves and the first flop of each of their runs: a flop whose scan input comes
+# from a flop of another leaf, or from a port.
+proc scan_source {iterm} {
+    set seen 0
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $seen < 50} {
+        incr seen
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return $inst
+        }
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
     }
-    set next ""
-    foreach entry [lsort -integer -index 0 $by_distance] {
-        lassign $entry distance inst
-        if {![dict exists $taken [$inst getName]] && [[$inst findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
-            set next $inst
-            break
+    return ""
+}
+set sibling_leaves {}
+foreach iterm [$parent_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_inst} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            dict set sibling_leaves [[$output getNet] getName] 1
         }
     }
-    if {$next eq ""} {
-        error "eco: no chain flop on the clock leaf of [$flop getName]"
+}
+set run_starts {}
+foreach inst $chain_flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || ![dict exists $sibling_leaves [$leaf getName]]} continue
+    set source [scan_source [$inst findITerm SI]]
+    if {$source eq "" || [[$source findITerm CLK] getNet] ne $leaf} {
+        lappend run_starts $inst
     }
-    dict set taken [$next getName] 1
-    set scan_input [$next findITerm SI]
-    set chain_net [$scan_input getNet]
-    $scan_input disconnect
+}
+if {[llength $run_starts] == 0} {
+    error "eco: no run of a leaf under $parent_name on the chains"
+}
+set next [lindex [lsort -integer -index 0 [lmap inst $run_starts { list [distance_dbu $inst $clock_inst] $inst }]] 0 1]
+# Order: nearest neighbour from the new flop farthest from the next flop.
+set left $new_flops
+set first [lindex [lsort -integer -decreasing -index 0 [lmap flop $left { list [distance_dbu $flop $next] $flop }]] 0 1]
+set order [list $first]
+set left [lsearch -all -inline -not -exact $left $first]
+while {[llength $left] > 0} {
+    set last [lindex $order end]
+    set nearest [lindex [lsort -integer -index 0 [lmap flop $left { list [distance_dbu $flop $last] $flop }]] 0 1]
+    lappend order $nearest
+    set left [lsearch -all -inline -not -exact $left $nearest]
+}
+set scan_input [$next findITerm SI]
+set chain_net [$scan_input getNet]
+$scan_input disconnect
+foreach flop $order {
     [$flop findITerm SI] connect $chain_net
     set output [$flop findITerm QN]
-    set output_net [$output getNet]
-    if {$output_net eq "NULL"} {
-        set output_net [odb::dbNet_create $block scan_link_[$flop getName]]
-        $output connect $output_net
+    set chain_net [$output getNet]
+    if {$chain_net eq "NULL"} {
+        set chain_net [odb::dbNet_create $block scan_link_[$flop getName]]
+        $output connect $chain_net
     }
-    $scan_input connect $output_net
-    lappend chain_flops $flop
-    puts "ECO scan [$flop getName] ([[$flop getMaster] getName], $clock) ahead of [$next getName],\
-        [format %.1f [microns $distance]] um away"
+    puts "ECO scan [$flop getName] ([[$flop getMaster] getName])"
 }
-puts "ECO scan: [llength $new_flops] new flops on the chains"
+$scan_input connect $chain_net
+puts "ECO scan: [llength $new_flops] new flops in one run on $eco_clock_net_name, ahead of [$next getName]\
+    on [[[$next findITerm CLK] getNet] getName]"
 
 # SCAN ENABLE
 # A new flop takes SE from the scan enable tree of the base, as its flops do: from the leaf net
@@ -270,6 +382,10 @@ foreach inst [$block getInsts] {
 proc um {value} {
     ord::microns_to_dbu $value
 }
+proc inst_xy {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set ways [lsort -real -index 1 [lmap inst [macros_of fakeram_256x128] {
     list $inst [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
 }]]
@@ -297,22 +413,165 @@ foreach inst [$block getInsts] {
     }
 }
 global_placement -incremental -routability_driven -density $eco_density
+# The new leaf's buffer goes to the centre of its flops as placed; legalizing then finds it a site.
+set sum_x 0
+set sum_y 0
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$clock_inst setLocation [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
 estimate_parasitics -global_routing
-
-# CLOCK OF THE NEW FLOPS
-# Each new flop keeps the leaf that the patch gave it: that of the nearest register of
-# core_clk's own tree (not behind a clock gate) to its first place in the strip. Three other
-# choices were tried in eco-03 and are not used: at most two new flops a leaf by the nearest
-# sinks' centre missed setup by 12 ps on a restart flop's input; the leaf whose latency
-# matched the context's killed flop, up to 88 um away, gave 68 ps of clock slew at TT; the
-# same within 30 um gave 65 ps (runs/eco-03.rst).
 
 # REPAIR
 set repair_options {}
 run_hook eco_repair
 global_route -start_incremental
+
+proc setup_figures {label} {
+    set count [sta::endpoint_violation_count max]
+    puts "ECO setup $label: worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, $count endpoints missing"
+}
+setup_figures "after placement"
+
+# LONG NETS
+# The nets between the strip and the contexts are planned before the repair, from their lengths
+# and loads, so that the repair handles only what is left. A load is far when it lies more than
+# eco_long_net from its driver (Manhattan, between cell origins). In eco-08 the repair put 653 of
+# its 696 cells outside the strip on nets that a register of a context drives into the patch
+# (runs/eco-08.rst): a flop's weak output drove the wire of 20 to 90 um to the strip, and the
+# repair cut it into inverter pairs down the contexts.
+# - A net that a cell of the base drives into the patch: one buffer beside the driver takes the
+#   far loads, so the driver keeps its near loads and the buffer drives the wire to the strip.
+# - A net that a cell of the patch drives into a context: one buffer beside the driver, in the
+#   strip, drives the far loads; where they lie in more than one square of eco_cluster, that
+#   buffer drives one buffer at the centre of each square's loads, which drives them.
+# Sizes by the longest wire that a buffer drives: up to 50 um BUFx2, up to 90 um BUFx4f, beyond
+# BUFx6f. A BUFx2 at 50 um of wire and five loads is near the slew that the contexts' own
+# nets show; the bigger ones keep that slew at the longer wires.
+# Scan inputs and scan enables are left out: they are timed in shift, at its slow clock.
+set eco_long_net 25.0
+set eco_cluster 30.0
+proc long_net_buffer {length} {
+    if {$length <= 50.0} {
+        return BUFx2_ASAP7_75t_R
+    } elseif {$length <= 90.0} {
+        return BUFx4f_ASAP7_75t_R
+    }
+    return BUFx6f_ASAP7_75t_R
+}
+proc xy_distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+set plan_count 0
+set planned_cells {}
+proc plan_buffer {net loads length x y} {
+    global plan_count planned_cells
+    set block [ord::get_db_block]
+    set master [long_net_buffer $length]
+    incr plan_count
+    set name ecowire_$plan_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    # A held cell of the base keeps its hold; odb refuses to move the pin of one.
+    foreach iterm $loads {
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $out
+        $load_inst setDoNotTouch $held
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    lappend planned_cells [list $name $master $length [llength $loads]]
+    return $inst
+}
+set plan_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$net getName]
+    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} continue
+    lappend plan_nets $net
+}
+set planned_base 0
+set planned_patch 0
+foreach net $plan_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] ni {SI SE}} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} continue
+    set driver_inst [$driver getInst]
+    set driver_xy [inst_xy $driver_inst]
+    set driver_new [expr {![dict exists $base_master [$driver_inst getName]]}]
+    set far {}
+    set length 0.0
+    foreach iterm $loads {
+        set load_inst [$iterm getInst]
+        set load_new [expr {![dict exists $base_master [$load_inst getName]]}]
+        set distance [xy_distance $driver_xy [inst_xy $load_inst]]
+        if {$distance > $eco_long_net && $driver_new != $load_new} {
+            lappend far $iterm
+            set length [expr {max($length, $distance)}]
+        }
+    }
+    if {[llength $far] == 0} continue
+    if {!$driver_new} {
+        plan_buffer $net $far $length {*}$driver_xy
+        incr planned_base
+        continue
+    }
+    set squares {}
+    foreach iterm $far {
+        lassign [inst_xy [$iterm getInst]] x y
+        dict lappend squares [list [expr {int(floor($x / $eco_cluster))}] [expr {int(floor($y / $eco_cluster))}]] $iterm
+    }
+    if {[dict size $squares] == 1} {
+        plan_buffer $net $far $length {*}$driver_xy
+        incr planned_patch
+        continue
+    }
+    set branches {}
+    foreach square [lsort [dict keys $squares]] {
+        set members [dict get $squares $square]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $members {
+            lassign [inst_xy [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set span 0.0
+        foreach iterm $members {
+            set span [expr {max($span, [xy_distance $centre [inst_xy [$iterm getInst]]])}]
+        }
+        set branch [plan_buffer $net $members $span {*}$centre]
+        lappend branches [$branch findITerm A]
+    }
+    plan_buffer $net $branches $length {*}$driver_xy
+    incr planned_patch
+}
+set planned_by_master {}
+foreach cell $planned_cells {
+    dict incr planned_by_master [lindex $cell 1]
+}
+puts "ECO long nets: $planned_base nets from the base into the patch, $planned_patch from the patch into the base;\
+    [llength $planned_cells] buffers ($planned_by_master)"
+detailed_placement
+estimate_parasitics -global_routing
+setup_figures "after the long nets"
 # Slew and load first, then setup, slew and load again, then hold, each counted by the cells it adds.
 proc cell_count {} {
     llength [[ord::get_db_block] getInsts]
@@ -321,7 +580,9 @@ set count [cell_count]
 repair_design
 set repair_added(slew) [expr {[cell_count] - $count}]
 set count [cell_count]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
+# The patch is mapped for area. The setup repair may rebuild its cones that lie on failing
+# paths for delay (-remap); the base's cells are held, so it rebuilds no cone of theirs.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -remap -skip_gate_cloning {*}$repair_options
 set repair_added(setup) [expr {[cell_count] - $count}]
 # Setup repair rebuffers without looking at slew, so slew and load are repaired once more.
 set count [cell_count]
@@ -333,6 +594,13 @@ set repair_added(hold) [expr {[cell_count] - $count}]
 puts "ECO repair: cells added for slew and load $repair_added(slew), for setup $repair_added(setup), for slew and load after setup $repair_added(slew_after_setup), for hold $repair_added(hold)"
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
+# The incremental router reroutes the nets around the congestion that is left in up to three
+# passes a call; each further call with nothing changed runs those passes again, which leaves
+# the detailed router fewer gcells over capacity. Two more calls.
+foreach round {1 2} {
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
+}
 
 foreach entry $locked {
     lassign $entry inst status

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """A picture of the late change on the layout: the base's cells dim, the macros grey, the
 ECO strip and the splinter band's channels framed, and the cells the ECO added coloured by
-kind (patch logic red, restart flops yellow, repair buffers cyan, used spares green).
+kind (patch logic red, restart flops yellow, their clock buffer white, planned buffers of the long
+nets violet, repair buffers cyan, used spares green).
 
     eco_map.py ECO_DEF ECO_CHANGES ECO_CELLS OUT.png
 """
@@ -18,7 +19,7 @@ SCALE = 4
 BASE = (70, 70, 70)
 MACRO = (150, 150, 150)
 COLOURS = {"patch logic": (230, 40, 40), "restart flops": (250, 220, 0), "repair buffers": (0, 200, 230),
-           "spares used": (40, 210, 60)}
+           "spares used": (40, 210, 60), "clock buffer": (255, 255, 255), "planned buffers": (200, 80, 230)}
 
 
 def main():

@@ -7,7 +7,8 @@ are not added buffers.
 
 ECO_NETLIST and ECO_DEF are the ECO stage's final netlist and DEF, ECO_CHANGES its
 eco_changes.txt ('added NAME MASTER' lines). The regions are eco_regions.py's. The kind of a
-repair cell comes from the name the repair gives it: rebuffer (setup), load_slew (slew), hold.
+repair cell comes from the name the repair gives it: rebuffer (setup), load_slew (slew), hold;
+the ECO stage names its planned buffers of long nets ecowire and its clock buffer clkbuf_eco.
 OUT gets one line per cell; a cell outside whose kind or driver is not known fails the run.
 """
 import hashlib
@@ -19,7 +20,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import eco_patch as ep  # noqa: E402
 from eco_regions import PLACED, STRIP, region  # noqa: E402
 
-KINDS = (("rebuffer", "setup"), ("load_slew", "slew"), ("hold", "hold"), ("eco_c", "patch logic"))
+KINDS = (("rebuffer", "setup"), ("load_slew", "slew"), ("hold", "hold"), ("eco_c", "patch logic"),
+         ("ecowire", "planned"), ("clkbuf_eco", "clock buffer"))
 
 
 def kind_of(name):
@@ -58,7 +60,7 @@ def main():
             added[words[1].replace("\\", "")] = words[2]
     if not added:
         raise ValueError(f"{changes_path}: no added cells")
-    buffers = {name for name in added if kind_of(name) in ("setup", "slew", "hold")}
+    buffers = {name for name in added if kind_of(name) in ("setup", "slew", "hold", "planned")}
 
     def output_net(inst):
         master, pins = netlist.insts[inst]

@@ -34,6 +34,10 @@ def kind(name):
         return "patch logic"
     if ".restart" in name:
         return "restart flops"
+    if name.startswith("clkbuf_eco"):
+        return "clock buffer"
+    if name.startswith("ecowire"):
+        return "planned buffers"
     return "repair buffers"
 
 
@@ -82,7 +86,7 @@ def main():
                     table[("spares used", region(x, y))] += 1
     regions = ("strip", "channels", "elsewhere")
     print(f"{'kind':16}" + "".join(f"{r:>11}" for r in regions) + f"{'all':>8}")
-    for k in ("patch logic", "restart flops", "repair buffers", "spares used"):
+    for k in ("patch logic", "restart flops", "clock buffer", "planned buffers", "repair buffers", "spares used"):
         counts = [table[(k, r)] for r in regions]
         print(f"{k:16}" + "".join(f"{c:>11}" for c in counts) + f"{sum(counts):>8}")
     return 0

@@ -15,6 +15,7 @@ from check_floorplan import TRANSPARENT_CELLS, Report, net_of, read_def, read_le
 
 SCAN_FLOP = re.compile(r"^SDFH")
 HOLD_PREFIX = "hold"
+ECO_CLOCK_PREFIX = "clkbuf_eco"
 LISTED_LINKS = 200
 
 
@@ -179,6 +180,31 @@ def check_leaves(runs, drivers):
             + ", ".join(describe_run(run) for run in leaf_runs) for leaf, leaf_runs in split]
 
 
+def check_eco_leaves(netlist, runs, drivers):
+    """A leaf of the late change's own clock buffer is one run that stands next to a run of a
+    leaf under the same tree buffer, as the leaves under one tree buffer follow each other."""
+    def parent(leaf):
+        driver = drivers.get(leaf, "-")
+        return netlist.pin_net.get((driver, "A")) if driver != "-" else None
+
+    eco = sorted(leaf for leaf, driver in drivers.items() if driver.startswith(ECO_CLOCK_PREFIX))
+    findings = []
+    for leaf in eco:
+        places = [index for index, run in enumerate(runs) if run[0] == leaf]
+        if len(places) != 1:
+            findings.append(f"ECO leaf {leaf} ({drivers[leaf]}) in {len(places)} runs")
+            continue
+        run = runs[places[0]]
+        neighbours = [runs[index] for index in (places[0] - 1, places[0] + 1)
+                      if 0 <= index < len(runs) and runs[index][1] == run[1]]
+        if parent(leaf) is None or not any(parent(other[0]) == parent(leaf) for other in neighbours):
+            beside = ", ".join(f"{other[0]} under {parent(other[0])}" for other in neighbours) or "nothing"
+            findings.append(f"ECO leaf {leaf} ({drivers[leaf]}, under {parent(leaf)}) at "
+                            f"{describe_run(run)} stands beside {beside}")
+    print(f"    {len(eco)} leaves of the late change's clock buffers")
+    return findings
+
+
 def check_balance(chains, leaves, core_chains):
     lengths = {index: len(chains[index]) for index in core_chains if index in chains}
     if len(lengths) != len(core_chains):
@@ -332,7 +358,9 @@ def main():
 
     # RULES
     report = Report()
-    report.rule("leaves", check_leaves(runs_of(chains, leaves), drivers))
+    runs = runs_of(chains, leaves)
+    report.rule("leaves", check_leaves(runs, drivers))
+    report.rule("eco_leaves", check_eco_leaves(netlist, runs, drivers))
     core_chains = [index for index in range(chain_count) if index != cfg_chain]
     report.rule("balance", check_balance(chains, leaves, core_chains))
     report.rule("chains", check_chains(netlist, chain_count, chains, ends, trace_findings))

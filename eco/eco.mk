@@ -181,19 +181,22 @@ scan-leaves-eco-bad: eco
 	    $(PYTHON) flow/scan_leaves.py build/scan_leaves/eco_moved.def
 
 # CLOCK OF THE NEW FLOPS AND OF THE MACROS
-# Clock slew and latency of the new flops against their contexts' flops at the typical corner,
-# and the leaves they join, on the ECO and on the base (flow/eco_clock.tcl). The macros' clock
+# Clock slew and latency of the new flops against their contexts' flops at TT, SS and FF, one
+# corner a session, the clock nets they take and the other leaves under the same tree buffer, and
+# those leaves on the base at TT (flow/eco_clock.tcl). The macros' clock
 # pins by the base's check (flow/sram_clock.tcl) on the ECO's layout.
 .PHONY: eco-clock eco-sram-clock
 
 eco-clock: eco
-	@CLOCK_DIR=$(ECO_FLOW_DIR) CLOCK_OUT=$(ECO_FLOW_DIR)/eco_clock.txt $(LAYOUT) flow/eco_clock.tcl \
-	    > $(ECO_FLOW_DIR)/eco_clock.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_clock.log; exit 1; }
+	@for corner in TT SS FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_DIR=$(ECO_FLOW_DIR) CLOCK_OUT=$(ECO_FLOW_DIR)/eco_clock_$$corner.txt $(LAYOUT) flow/eco_clock.tcl \
+	        > $(ECO_FLOW_DIR)/eco_clock_$$corner.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_clock_$$corner.log; exit 1; }; \
+	done
 	@CLOCK_DIR=$(FLOW_DIR) CLOCK_OUT=$(ECO_FLOW_DIR)/eco_clock_base.txt \
-	    CLOCK_LEAVES="$$(awk '$$1 == "leaf" { print $$2 }' $(ECO_FLOW_DIR)/eco_clock.txt)" $(LAYOUT) flow/eco_clock.tcl \
+	    CLOCK_LEAVES="$$(awk '$$1 == "sibling" { print $$3 }' $(ECO_FLOW_DIR)/eco_clock_TT.txt)" $(LAYOUT) flow/eco_clock.tcl \
 	    > $(ECO_FLOW_DIR)/eco_clock_base.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_clock_base.log; exit 1; }
-	@echo "ECO:"; cat $(ECO_FLOW_DIR)/eco_clock.txt
-	@echo "base, the same leaves:"; cat $(ECO_FLOW_DIR)/eco_clock_base.txt
+	@for corner in TT SS FF; do echo "ECO, $$corner:"; cat $(ECO_FLOW_DIR)/eco_clock_$$corner.txt; done
+	@echo "base, the leaves under the same tree buffer, TT:"; cat $(ECO_FLOW_DIR)/eco_clock_base.txt
 
 eco-sram-clock: eco
 	@FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/sram_clock.tcl > $(ECO_FLOW_DIR)/sram_clock.log 2>&1; status=$$?; \

@@ -580,9 +580,11 @@ set count [cell_count]
 repair_design
 set repair_added(slew) [expr {[cell_count] - $count}]
 set count [cell_count]
-# The patch is mapped for area. The setup repair may rebuild its cones that lie on failing
-# paths for delay (-remap); the base's cells are held, so it rebuilds no cone of theirs.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -remap -skip_gate_cloning {*}$repair_options
+# The patch is mapped for area; the setup repair sizes its cells on the failing paths for delay
+# (874 resized on eco-09). Rebuilding its cones as well (-remap) was tried on eco-09's inputs: it
+# rebuilt 17 gates, which then had to join the fence, and the stage's own setup slack fell from
+# +11.4 to -8.6 ps (runs/eco-09.rst), so the cones keep their form.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$repair_options
 set repair_added(setup) [expr {[cell_count] - $count}]
 # Setup repair rebuffers without looking at slew, so slew and load are repaired once more.
 set count [cell_count]
@@ -592,6 +594,17 @@ set count [cell_count]
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 set repair_added(hold) [expr {[cell_count] - $count}]
 puts "ECO repair: cells added for slew and load $repair_added(slew), for setup $repair_added(setup), for slew and load after setup $repair_added(slew_after_setup), for hold $repair_added(hold)"
+# Gates that a repair rebuilds from the patch's cones (named remap) are patch logic and join its
+# fence, as the patch stays in the strip; the repair places new cells outside any group. With the
+# options above it rebuilds none.
+set remapped 0
+foreach inst [$block getInsts] {
+    if {[string match remap* [$inst getName]] && ![dict exists $base_master [$inst getName]]} {
+        $group addInst $inst
+        incr remapped
+    }
+}
+puts "ECO repair: $remapped gates rebuilt from the patch's cones join the fence"
 detailed_placement
 global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion_repair.rpt
 # The incremental router reroutes the nets around the congestion that is left in up to three

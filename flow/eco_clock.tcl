@@ -1,18 +1,22 @@
-# Clock figures of the late change's new flops at the typical corner, with the typical views
-# alone loaded: each flop's clock slew and latency against its walk context's flops, and the
-# leaf it joins (sinks, worst sink slew). CLOCK_DIR is the layout folder read (7_final.odb and
-# 7_final.spef); CLOCK_LEAVES, if set, names the leaves to report instead of the new flops'
-# (for the same leaves on the base). Writes CLOCK_OUT.
+# Clock figures of the late change's new flops at one corner, with that corner's views alone
+# loaded (CLOCK_CORNER: TT, the default, SS or FF): each flop's clock pin slew and arrival against
+# its walk context's flops, the net of the clock that it takes (sinks, worst sink slew), and the
+# other leaves under the same tree buffer. CLOCK_DIR is the layout folder read (7_final.odb and
+# 7_final.spef); CLOCK_LEAVES, if set, names the leaves to report instead of the new flops' (for
+# the same leaves on the base). Writes CLOCK_OUT.
 source flow/settings.tcl
 source flow/common.tcl
 set dir $::env(CLOCK_DIR)
 set out_file $::env(CLOCK_OUT)
-
-set tt_libs [pick_libraries [corner_libraries TT]]
-if {[llength $tt_libs] == 0} {
-    error "eco_clock: no typical views"
+set corner TT
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+    set corner $::env(CLOCK_CORNER)
 }
-foreach lib [concat $tt_libs $macro_libs] {
+set corner_libs [pick_libraries [corner_libraries $corner]]
+if {[llength $corner_libs] == 0} {
+    error "eco_clock: no views of corner $corner"
+}
+foreach lib [concat $corner_libs $macro_libs] {
     read_liberty $lib
 }
 read_lef $tech_lef
@@ -79,8 +83,30 @@ if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES) ne ""} {
         lappend leaves $leaf
     }
 }
+# The other leaves under the tree buffer that drives each leaf.
+set siblings {}
+foreach leaf [lsort -unique $leaves] {
+    foreach pin [get_pins -of_objects [get_nets $leaf]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set input [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/A]
+        if {$input eq ""} continue
+        foreach other [get_pins -of_objects [get_nets -of_objects $input]] {
+            if {[get_property $other direction] ne "input"} continue
+            set output [get_pins -quiet [get_full_name [get_cells -of_objects $other]]/Y]
+            if {$output ne ""} {
+                lappend siblings [get_full_name [get_nets -of_objects $output]]
+            }
+        }
+    }
+}
 foreach leaf [lsort -unique $leaves] {
     puts $out [leaf_line $leaf]
 }
+foreach leaf [lsort -unique $siblings] {
+    if {$leaf ni $leaves} {
+        puts $out "sibling [leaf_line $leaf]"
+    }
+}
+puts $out "corner $corner"
 close $out
-puts "eco_clock: [llength [lsort -unique $leaves]] leaves written to $out_file"
+puts "eco_clock: [llength [lsort -unique $leaves]] leaves at $corner written to $out_file"

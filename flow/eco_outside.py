@@ -8,7 +8,8 @@ are not added buffers.
 ECO_NETLIST and ECO_DEF are the ECO stage's final netlist and DEF, ECO_CHANGES its
 eco_changes.txt ('added NAME MASTER' lines). The regions are eco_regions.py's. The kind of a
 repair cell comes from the name the repair gives it: rebuffer (setup), load_slew (slew), hold;
-the ECO stage names its planned buffers of long nets ecowire and its clock buffer clkbuf_eco.
+the ECO stage names its planned buffers of long nets ecowire and its clock buffer clkbuf_eco;
+remap names gates that the setup repair rebuilt from the patch's cones.
 OUT gets one line per cell; a cell outside whose kind or driver is not known fails the run.
 """
 import hashlib
@@ -20,7 +21,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import eco_patch as ep  # noqa: E402
 from eco_regions import PLACED, STRIP, region  # noqa: E402
 
-KINDS = (("rebuffer", "setup"), ("load_slew", "slew"), ("hold", "hold"), ("eco_c", "patch logic"),
+KINDS = (("rebuffer", "setup"), ("load_slew", "slew"), ("hold", "hold"), ("eco_c", "patch logic"), ("remap", "patch logic"),
          ("ecowire", "planned"), ("clkbuf_eco", "clock buffer"))
 
 

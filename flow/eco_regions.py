@@ -30,7 +30,7 @@ def region(x, y):
 
 
 def kind(name):
-    if name.startswith("eco_c"):
+    if name.startswith(("eco_c", "remap")):
         return "patch logic"
     if ".restart" in name:
         return "restart flops"

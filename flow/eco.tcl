@@ -446,9 +446,11 @@ setup_figures "after placement"
 # repair cut it into inverter pairs down the contexts.
 # - A net that a cell of the base drives into the patch: one buffer beside the driver takes the
 #   far loads, so the driver keeps its near loads and the buffer drives the wire to the strip.
-# - A net that a cell of the patch drives into a context: one buffer beside the driver, in the
-#   strip, drives the far loads; where they lie in more than one square of eco_cluster, that
-#   buffer drives one buffer at the centre of each square's loads, which drives them.
+# - A net that a cell of the patch drives into a context: one buffer beside the driver drives the
+#   far loads; where they lie in more than one square of eco_cluster, that buffer drives one
+#   buffer at the centre of each square's loads, which drives them. These buffers join no fence:
+#   the patch fills the strip, and on eco-09 legalizing put 170 of the 176 left within 3 um below
+#   the strip's lower edge (runs/eco-outside.txt).
 # Sizes by the longest wire that a buffer drives: up to 50 um BUFx2, up to 90 um BUFx4f, beyond
 # BUFx6f. A BUFx2 at 50 um of wire and five loads is near the slew that the contexts' own
 # nets show; the bigger ones keep that slew at the longer wires.

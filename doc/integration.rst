@@ -8,7 +8,7 @@ place, supply, clock, time and test the block. Ports, registers and their behavi
 
 ``make handoff`` writes the views below from the flow's final layout into ``build/handoff/``, with a
 ``MANIFEST`` of their sizes and SHA-256 digests. It runs the abstract and constraint checks first and
-stops if either fails. Every figure in this note was measured on the route-08 layout of release 1.2
+stops if either fails. Every figure in this note was measured on the route-08 layout of releases 1.2 and 1.3
 (commit fa7ac10, base DEF sha256 ``5138f61b...``) and its record run signoff-05, unless it names
 another run.
 
@@ -50,7 +50,7 @@ File                         Bytes       SHA-256
 
 The GDS holds the time at which it was written, so its digest changes with every build while its
 content does not. The two SPEF files are the same (see Constraints and models). The abstract and the
-pin list are byte for byte those of releases 1.0 and 1.1: outline, pins, pin order, obstructions,
+pin list are byte for byte those of releases 1.0, 1.1 and 1.2: outline, pins, pin order, obstructions,
 supply straps and macro placement have not changed.
 
 Placement
@@ -243,62 +243,72 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on the base. Release 1.2 hands off eco-08, made on route-08 by the same patch,
-rectifier and ECO stage as release 1.1's eco-04 on route-06: 478 gates (12 of them on spares) and 23
-restart flops, all in the ECO strip under the splinter band, 720 repair buffers along the new nets,
-and the 12 spares' ties removed; no other cell of the base is removed, moved or resized (runs/eco-08.rst).
+laid out as an ECO on the base. Release 1.3 hands off eco-09, made on route-08 with the patch and
+rectifier of release 1.2 and a new ECO stage: 478 gates (12 of them on spares) and 23 restart flops,
+all in the ECO strip under the splinter band, with one clock buffer of their own, 665 buffers planned
+on the long nets between the strip and the contexts, 266 repair buffers, and the 12 spares' ties
+removed; no other cell of the base is removed, moved or resized (runs/eco-09.rst).
 ``make eco-handoff`` writes its views in the same form into ``build/handoff-eco/``. Its outline, pins,
 pin order, obstructions, supply straps and macros are the base's, and its ``ptw.lef`` and
 ``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
 place but the 12 ties that ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured
-on eco-08 at commit fa7ac10 (ECO DEF sha256 ``454d9d01...``) and its record run signoff-eco-08.
+on eco-09 (ECO DEF sha256 ``64ef4dd7...``, built at commit 38c5325) and its record run
+signoff-eco-09.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  159,443,388 1d3232e7b6bff952
+``ptw.gds``                  160,003,966 faaa973be44a639c
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,026,227   ebee36ad4442e81b
-``ptw_FF.lib``               1,640,105   47581024cdb285a3
-``ptw_FF.spef``              126,159,090 8345fabfe433b1f5
-``ptw_SS.lib``               1,637,450   fcd2224087a55e8d
-``ptw_SS.spef``              126,159,090 8345fabfe433b1f5
-``ptw_clock_latency_FF.txt`` 319         c96b537e1ac91f87
-``ptw_clock_latency_SS.txt`` 319         ee34c0838b0911d7
-``ptw_func.sdc``             8,050       194ffe14066c4a43
-``ptw_pg.v``                 11,077,147  cbe826b3906bde32
+``ptw.v``                    9,059,229   a5fc501e826dc05a
+``ptw_FF.lib``               1,640,845   7e12cd49a135e5c2
+``ptw_FF.spef``              126,408,699 27ec64ed934d3b8a
+``ptw_SS.lib``               1,637,680   0a684234ed7f28d1
+``ptw_SS.spef``              126,408,699 27ec64ed934d3b8a
+``ptw_clock_latency_FF.txt`` 319         5197d102ade34f8b
+``ptw_clock_latency_SS.txt`` 319         b51b6f78b73ced03
+``ptw_func.sdc``             8,050       a7c3300ddf769915
+``ptw_pg.v``                 11,116,509  8f1f0ced3622cad1
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,721       46d1317d3d7ce70e
+``ptw_shift.sdc``            7,741       4af092ca1cf3c56c
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- At SS ``core_clk`` reaches its 10,852 flops between 298.4 and 390.8 ps (mean 340.0), and at FF
-  between 167.6 and 224.5 ps (mean 192.5), within 2 ps of the base. The SRAMs and ``cfg_clk`` are as
+- At SS ``core_clk`` reaches its 10,852 flops between 298.4 and 390.6 ps (mean 340.0), and at FF
+  between 167.5 and 225.0 ps (mean 192.5), within 2 ps of the base. The SRAMs and ``cfg_clk`` are as
   in the latency files.
-- The constraint views name other reference registers for ``core_clk``:
-  ``u_miss.g_entry[2].entry_request[58]$_DFF_P_/CLK`` in func and ``u_fill.filter_hit$_DFF_P_/CLK``
-  in shift; ``cfg_clk`` keeps ``u_regs.cfg_send_dt_base[26]$_DFFE_PP_/CLK``. The budgets are the same.
-- The 23 restart flops of the change are scan flops near the strip: 15 on ``clknet_leaf_141_core_clk``
-  (8 sinks in the base, 23 now; 56.8 ps of clock-pin slew at TT in sign-off, limit 60), 6 on leaf
-  142 (14 to 20 sinks) and 2 on leaf 140 (14 to 16). At TT their clock arrives 285.4 to 302.6 ps
-  after the port, -13.8 to +17.1 ps against their own contexts' flops (``make eco-clock``). Each
-  stands on chain 5 next to a flop of its own leaf, which makes chain 5 1,573 flops long and
-  inverting; the other chains are the base's. The chains hold 11,093 flops in all, and the scan
-  check shifts a pattern through all eight. Their scan enable comes from the base's scan enable
-  tree, at most four new flops on one of its leaf nets.
+- The constraint views name other reference registers: for ``core_clk``
+  ``u_miss.g_entry[2].entry_request[55]$_DFF_P_/CLK`` in func and ``u_intake.write_ptr$_DFF_P_/CLK``
+  in shift, and for ``cfg_clk`` ``u_regs.cfg_send_dt_base[21]$_DFFE_PP_/CLK``. The budgets are the
+  same.
+- Clock cells of the change: ``clkbuf_eco_restart_core_clk`` (BUFx6f), driven by the tree buffer
+  ``clkbuf_8_9__f_core_clk`` beside its seven leaf buffers, drives the 23 restart flops alone on
+  ``clknet_eco_restart_core_clk``. Its sinks see 29.3 ps of clock-pin slew at TT in sign-off (limit
+  60), and the flops' clock arrives 290.3 to 292.4 ps after the port at TT, 413.0 to 415.0 at SS and
+  221.0 to 223.2 at FF, within -10.3 to +6.9 ps of their own contexts' flops (``make eco-clock``).
+  No leaf of the base takes a new sink.
+- Scan order of the restart flops: they form one run on chain 5, positions 723 to 745 of 1,573,
+  after ``u_inv.act_dom[11]`` (the last flop of leaf 141) and before ``u_inv.head_dom[7]`` (the first
+  of leaf 142), both leaves under the same tree buffer as the new one. In shift order the run holds
+  the restart flops of contexts 22, 7, 17, 16, 6, 12, 18, 20, 21, 19, 9, 8, 10, 11, 13, 3, 4, 15, 14,
+  2, 5, 0 and 1. The rule for a leaf of the change's own clock buffer: its flops are one run, next
+  to a run of a leaf under the same tree buffer (``make scan-leaves``, rule ``eco_leaves``). Chain 5
+  is inverting with the 23 flops, the other chains are the base's, and the scan check shifts a
+  pattern through all eight chains (11,093 flops). Their scan enable comes from the base's scan
+  enable tree, at most four new flops on one of its leaf nets.
 
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. Release 1.2 hands off eco-08;
-  release 1.1's eco-04 and release 1.0's eco-02 are built from their own commits, as the README says.
+- The late change is a patch on this layout, so two builds exist. Release 1.3 hands off eco-09;
+  release 1.2's eco-08, release 1.1's eco-04 and release 1.0's eco-02 are built from their own
+  commits, as the README says.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.
 - Hold at FF is met with 8.4 ps to spare in both builds. Flat timing at a top has read hold 4 to 6 ps
   worse than a block alone on this kit, so the die should time ``ptw`` flat or keep that margin.
-- The clock leaf of 15 restart flops in eco-08 is 3.2 ps under the clock-pin slew limit at TT.
 
 What was not run
 ----------------

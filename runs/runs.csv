@@ -45,3 +45,11 @@ signoff-eco-08,fa7ac10,signoff-partial,35.5,0.0,8.4,0,0,9557.1
 release-1.2-702a616-ptw,702a616,signoff-own-check-fail,89.9,0.0,8.4,0,0,9441.2
 release-1.2-ptw,3703f73,signoff,89.9,0.0,8.4,0,0,9441.2
 release-1.2-ptw-eco,3703f73,signoff,35.5,0.0,8.4,0,0,9557.1
+eco-09a,288f593+edits,eco,7.6,0.0,8.5,266,0,9586.8
+eco-09b,288f593+edits,eco,2.0,0.0,8.5,285,0,9585.5
+eco-09c,288f593+edits,eco,-22.3,-91.9,8.5,3634,0,9591.4
+eco-09d,ac429e1,eco,7.2,0.0,8.5,73,0,9585.1
+eco-09e,ac429e1+edits,eco,-8.6,,8.5,74,0,
+eco-09f,ac429e1+edits,eco,-2.1,-5.4,8.5,82,0,9584.1
+eco-09,38c5325,eco,11.4,0.0,8.5,89,0,9586.8
+signoff-eco-09,38c5325,signoff-partial,38.0,0.0,8.4,0,0,9586.8

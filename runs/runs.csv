@@ -53,3 +53,5 @@ eco-09e,ac429e1+edits,eco,-8.6,,8.5,74,0,
 eco-09f,ac429e1+edits,eco,-2.1,-5.4,8.5,82,0,9584.1
 eco-09,38c5325,eco,11.4,0.0,8.5,89,0,9586.8
 signoff-eco-09,38c5325,signoff-partial,38.0,0.0,8.4,0,0,9586.8
+release-1.3-ptw,83a3fe3,signoff,89.9,0.0,8.4,0,0,9441.2
+release-1.3-ptw-eco,83a3fe3,signoff,38.0,0.0,8.4,0,0,9586.8

@@ -213,8 +213,9 @@ netlist of the build it tests: the chain order of release 1.1 does not hold for 
 
 We traced the lengths in the final netlist of route-08, and ``make scan-check`` shifts a pattern
 through all eight chains (11,070 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
-clocks at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` takes both resets past their
-synchronizers, so the tester drives each reset directly and must hold both still while it shifts.
+clocks at 10 ns. ``scan_en`` opens every clock gate except those of the eight walk-cache macros, which
+follow their chip enable. ``test_mode`` takes both resets past their synchronizers, so the tester drives
+each reset directly and must hold both still while it shifts.
 
 Reset and configuration
 -----------------------

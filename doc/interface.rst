@@ -104,12 +104,15 @@ reg_we      in   1     1 for a write, 0 for a read
 reg_addr    in   12    byte address; bits [1:0] are ignored
 reg_wdata   in   32    write data
 reg_ack     out  1     the access completes at this edge
-reg_rdata   out  32    read data, valid while ``reg_ack`` is high, else 0
+reg_rdata   out  32    read data, valid while ``reg_ack`` is high, else 0,
+                       except that it may be nonzero up to the second
+                       ``cfg_clk`` edge after ``cfg_rst_n`` falls
 =========== ==== ===== ================================================
 
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The access completes at
-the ``cfg_clk`` edge where ``reg_req`` and ``reg_ack`` are both high. ``reg_ack`` is registered, rises one cycle
-after the block sees ``reg_req``, is high for exactly one cycle and is never high in two cycles in a row. The
+the ``cfg_clk`` edge where ``reg_req`` and ``reg_ack`` are both high. ``reg_ack`` is registered and rises at
+the first ``cfg_clk`` edge at which ``reg_req`` is high, so an access completes at the second edge after
+``reg_req`` rises. It is high for exactly one cycle and is never high in two cycles in a row. The
 requester may keep ``reg_req`` high to present the next access at once.
 
 Scan and test
@@ -118,7 +121,8 @@ Scan and test
 ============ ==== ===== ===============================================================
 Port         Dir  Width Meaning
 ============ ==== ===== ===============================================================
-scan_en      in   1     shift enable; also opens every clock gate
+scan_en      in   1     shift enable; also opens every clock gate except those of
+                        the eight walk-cache macros, which follow their chip enable
 test_mode    in   1     bypasses the reset synchronizers; 0 in functional use
 scan_in      in   8     chain inputs; chains 0 to 6 on core_clk, chain 7 on cfg_clk
 scan_out     out  8     chain outputs; 0 in the RTL, driven once the chains are stitched
@@ -134,7 +138,7 @@ All registers are 32 bits wide and sit on ``cfg_clk``. Addresses not listed read
 ====== =========== ==== ================================================================= =======
 Offset Name        Type Fields                                                            Reset
 ====== =========== ==== ================================================================= =======
-0x000  CTRL        rw   bit 0 EN: translation enabled                                     0
+0x000  CTRL        rw   bit 0 EN: translation enabled; other bits read 0                  0
 0x004  DT_BASE_LO  rw   bits [31:12]: DT_BASE[31:12]; bits [11:0] read 0                  0
 0x008  DT_BASE_HI  rw   bits [19:0]: DT_BASE[51:32]; other bits read 0                    0
 0x00C  COMMIT      wo   bit 0: 1 sends CTRL and DT_BASE to the core; reads 0              0
@@ -152,17 +156,18 @@ acknowledged the newest committed set. CORE_LOADED is 1 while the core holds a c
 last reset; it follows the core a few cfg cycles late.
 
 The counters count in the core from its reset, wrap at 2^32, and reach the registers as a snapshot that is a few
-cfg cycles old. After a cfg reset they read 0 until the next snapshot arrives. A replayed lookup (see Misses)
-that hits counts as a hit. Retry, disabled and every other fault count in FAULT_COUNT.
+cfg cycles old. After a cfg reset they read 0 until the next snapshot arrives. After a core reset they keep the
+last snapshot taken before it until about 12 ``cfg_clk`` cycles after the reset ends. A replayed lookup (see
+Misses) that hits counts as a hit. Retry, disabled and every other fault count in FAULT_COUNT.
 
 Configuration in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core starts with no configuration after its reset and holds ``iotlb_req_ready`` low until it has loaded one.
 It then asks the cfg side to send the committed set again; if nothing has been committed since the cfg reset, it
-waits for the next commit. With EN = 0 in the loaded configuration every request is answered, after the lookup
-latency, with a fault of cause 2 (disabled); no walk starts and the splinter cache is neither read for the answer
-nor filled.
+waits for the next commit. With EN = 0 in the loaded configuration every request is answered five edges after
+acceptance, as a hit, with a fault of cause 2 (disabled); no walk starts and the splinter cache is neither read for
+the answer nor filled. A walk that started before the load still fills.
 
 A newly loaded configuration applies to lookups that read the splinter cache and to domain table reads issued
 after the load. Walks already past their domain table read finish with what they read. Loading a configuration
@@ -288,7 +293,8 @@ Invalidation
 ~~~~~~~~~~~~
 
 Descriptors are executed one at a time, in order. A descriptor is accepted when it leaves the queue head and
-becomes the active descriptor. It matches:
+becomes the active descriptor. A descriptor that reaches an empty queue with no descriptor active is accepted at
+the second ``core_clk`` edge after its transfer. The active descriptor matches:
 
 ============================ ======================================== ===============================================
 Descriptor                   splinter entries and pending fills       walks in flight
@@ -296,8 +302,10 @@ Descriptor                   splinter entries and pending fills       walks in f
 domain                       same domain                              same domain
 IOVA range                   same domain, and the range overlaps the  same domain, and the range overlaps the
                              whole translation (the page of the       translation's page of its final size; a walk
-                             entry's size that holds its IOVA)        whose final size is not yet known counts as
-                                                                      covering the 1 GB page that holds its IOVA
+                             entry's size that holds its IOVA)        whose final size is not yet known (until its
+                                                                      guest leaf and its final host leaf have both
+                                                                      returned) counts as covering the 1 GB page
+                                                                      that holds its IOVA
 guest-physical range         same domain, and the range overlaps the  same domain, and the range holds one of the
                              2 MB guest frame that produced it        guest-physical pages listed below
 wait                         nothing                                  nothing
@@ -398,8 +406,8 @@ These follow from the rules above and are stated so that a testbench can count o
   waits until its fill is written, found already cached, or dropped; a kill in that time drops only the fill.
   No walk answers at an edge that accepts a descriptor.
 - A miss waits only on a walk that is not killed and holds no fault.
-- A killed walk counts as ended for a wait from the edge that kills it. Its retry answer waits for a free
-  response slot like any walk answer, and it absorbs its outstanding read before its context takes a new walk.
+- A killed walk absorbs its outstanding read, then answers retry when a response slot is free. It holds a wait
+  until its retry has entered the response queue.
 - A walk-cache hit on a guest table page opens that page's guest-physical match window, as a host walk does.
 - ``inv_ready`` rises one cycle after the core's reset ends. ``iotlb_req_ready`` counts freed slots one cycle
   late, so it may stay low for a cycle after a slot frees.
@@ -424,9 +432,10 @@ Cfg reset
 ~~~~~~~~~
 
 The registers return to their reset values, COMMITTED is cleared and ``reg_ack`` stays low while ``cfg_rst_n`` is
-low. The core keeps the configuration it last loaded and keeps translating. Nothing is sent to the core until
-software commits again, so a partly restored set never reaches it. A register access presented in the first cycle
-after the reset ends completes normally.
+low. An access that has not completed when ``cfg_rst_n`` falls has no effect. The core keeps the configuration
+it last loaded and keeps translating. Nothing is sent to the core until software commits again, so a partly
+restored set never reaches it. A register access presented in the first cycle after the reset ends completes
+normally.
 
 Integration
 -----------
@@ -446,7 +455,8 @@ walk of its final page has ended. In that phase it also matches a guest-physical
 that overlaps the 2 MB guest frame of that leaf. A walk that matches so is not killed but restarts. It issues no
 further read of the old walk, absorbs the read it has outstanding, and then walks again from its domain table
 read with the tables and configuration of that time. It caches nothing of the old walk, keeps its request and
-answers it once, with the result of the new walk.
+answers it once, with the result of the new walk. A restart under EN = 0 walks again with the loaded DT_BASE and
+answers the new walk's result.
 
 We settled the following points.
 

@@ -103,14 +103,14 @@ must match them or the models must change with it.
   memory may give and the worst case for stale data.
 - A stage-2 walk-cache hit on a guest table page opens the guest-physical match window on that page,
   as the start of its host walk would.
-- A walk's final size is known after its guest read when the guest leaf is 4 KB, otherwise after the
-  host leaf of its final page. Until then IOVA ranges compare it as 1 GB.
-- A killed walk has ended, for a wait, once it is killed. Its absorbed read holds nothing.
+- A walk's final size is known once its guest leaf and its final host leaf have both returned. Until
+  then IOVA ranges compare it as 1 GB.
 - A finished walk answers and hands its fill to the pending fill register at one edge, when the
   register is idle or writes at that edge and a response slot is free that no lookup in flight has
   reserved. The lowest context goes first. Its waiting misses replay from that edge.
-- A killed walk keeps its context until its retry enters the response queue, then absorbs its read.
-  The intake reserves no slot for retries, and up to ``NUM_CONTEXTS`` walks can be killed at one edge.
+- A killed walk keeps its context until it has absorbed its read and its retry has entered the
+  response queue. The intake reserves no slot for retries, and up to ``NUM_CONTEXTS`` walks can be
+  killed at one edge.
 - The cache port serves fill read, fill write, sweep, replay and new request, in that order. A replay
   needs a free response slot, as a new request does.
 - A sweep reads and clears one set per port cycle. The stage-2 entry is cleared at the first step,
@@ -166,7 +166,9 @@ What the models leave out
 - One domain. The pipeline with two domains passed 30 million states in 300 s.
 - In the message model: one guest table page, walks of four abstract reads, no guest paging-structure
   cache and no stage-2 entries of final pages, no guest, host, bus or permission faults, and IOVA
-  space of one 2 MB page. Lookups are not stalled by sweeps there, which only adds behaviour.
+  space of one 2 MB page. Lookups are not stalled by sweeps there, which only adds behaviour. A walk
+  with a 4 KB guest leaf is compared there with its 4 KB page during its final host walk, not as 1 GB,
+  so the model kills fewer walks than the RTL.
 - In the pipeline model: 4 KB translations, domain and page descriptors only (no guest-physical
   ranges), no walk caches, and walks as a delay. The miss buffer has as many entries as there are
   IDs, so its credit never binds. Hit latency and throughput are not checked.
@@ -174,6 +176,8 @@ What the models leave out
   ``ptw_msg_restart`` has the restart of a walk on a guest 2 MB leaf, and with it the AXI ID of each
   context, checked by the invariant that no ID has two reads outstanding. Its software sends a domain
   descriptor that changes nothing only while a walk restarts, to keep the run under 300 s.
+- The models answer a killed walk's retry before its absorbed read returns, and the RTL after it. Only
+  in the RTL does a wait therefore also wait for that read.
 - The deadlock check finds states that cannot move on. It does not find a cycle that never drains.
 
 Counterexamples as testbench cases

@@ -222,7 +222,8 @@ mode both are 1. In both modes the scan ports carry 40% of the period as input a
 - Scan replaces every flop except the stages of ``ptw_sync`` and ``ptw_reset_sync``.
 - There are eight chains. Chains 0 to 6 hold ``core_clk`` flops and chain 7 holds the ``cfg_clk`` flops,
   so no chain crosses a clock.
-- ``scan_en`` opens every clock gate.
+- ``scan_en`` opens every clock gate except those of the eight walk-cache macros, which follow their chip
+  enable.
 - ``test_mode`` bypasses the reset synchronizers, so the tester drives each domain's reset directly.
 
 Floorplan

@@ -179,8 +179,8 @@ C5       Commits of two domain tables with equal content are in flight while cfg
          right.
 R1       Stress runs, 72 distinct-page misses behind slow memory.
 R2       A walk is held on its last read with three misses waiting on its page; an IOVA descriptor
-         kills it and its request is resent while the context absorbs the read (released after 150
-         and after 700 cycles).
+         kills it, and its request is resent after the retry that follows the read's release (after
+         150 and after 700 cycles).
 R3       ``reset_cfg``, cfg resets after even and odd write and commit counts.
 R4       ``reset_core``, the memory model drops its reads with the core.
 R5       The host leaf read of G is released while ``axi_arready`` is held low, so the walk knows the
@@ -238,10 +238,6 @@ Not covered
 
 - In the late change, a restart at the very edge where the walk's last read returns cannot be told
   apart at the ports from a retry one edge later, which the interface also allows.
-- The interface counts a killed walk as ended for a wait from the edge that kills it, and the RTL
-  holds the wait until that walk's retry answer. The wait then completes later than it could, which
-  the interface allows, and the bench checks only that it does not complete early.
-
 - The acceptance edge of a descriptor cannot be seen at the ports, so the kill "in the cycle the
   invalidation is accepted" is checked only through its results: the retries that C2, R2, R5 and
   the kills in every context demand, and the R7 sweep. The R7 window is found for the present pipeline; a change of its latency

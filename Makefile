@@ -8,6 +8,7 @@ export FLOW_HOME FLOW_DIR
 include tools/tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
+include tb/turns.mk
 include flow/ir.mk
 include eco/eco.mk
 include eco/model.mk
@@ -348,7 +349,8 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-function
 
 # The bench with its rule checks, on the RTL and on the mutant that they must catch; then the
-# late change's cases and bench runs on the patched copy, each with the bad input it must reject.
+# late change's cases and bench runs on the patched copy, each with the bad input it must reject;
+# then the read turns check on both.
 bench-check:
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory bench-rules-bad
@@ -356,6 +358,7 @@ bench-check:
 	$(MAKE) --no-print-directory eco-cases-check-bad
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-bench-bad
+	$(MAKE) --no-print-directory turns-check
 
 # CI
 # The function checks and the flow run side by side; each writes its own log.

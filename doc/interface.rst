@@ -376,6 +376,9 @@ A register write while walks use the config      Only a commit reaches the core.
                                                  table reads after the load; walks already past their domain table
                                                  read keep what they read.
 A read answer for a killed walk                  Absorbed; its ID is free again after it arrives.
+Walks waiting for a read slot                    Served in turn, from the context after the one that read last, so a
+                                                 walk waits for at most one read of each other context. Walk-cache
+                                                 lookups and walk answers take turns the same way.
 Responses of hits and of walks                   Order free; the requester matches them by ID.
 ================================================ ===================================================================
 

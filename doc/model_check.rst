@@ -107,7 +107,7 @@ must match them or the models must change with it.
   then IOVA ranges compare it as 1 GB.
 - A finished walk answers and hands its fill to the pending fill register at one edge, when the
   register is idle or writes at that edge and a response slot is free that no lookup in flight has
-  reserved. The lowest context goes first. Its waiting misses replay from that edge.
+  reserved. Its waiting misses replay from that edge.
 - A killed walk keeps its context until it has absorbed its read and its retry has entered the
   response queue. The intake reserves no slot for retries, and up to ``NUM_CONTEXTS`` walks can be
   killed at one edge.
@@ -178,6 +178,8 @@ What the models leave out
   descriptor that changes nothing only while a walk restarts, to keep the run under 300 s.
 - The models answer a killed walk's retry before its absorbed read returns, and the RTL after it. Only
   in the RTL does a wait therefore also wait for that read.
+- The pipeline model answers the lowest finished context first. The RTL answers finished walks in
+  turn, from the context after the one that answered last, and the models do not search that order.
 - The deadlock check finds states that cannot move on. It does not find a cycle that never drains.
 
 Counterexamples as testbench cases

@@ -96,7 +96,9 @@ The final guest-physical address needs one more host walk. A full two-dimensiona
 
 - A context has at most one read outstanding, and ``u_axi`` caps the total at 16.
 - The AXI ID is the context number. Five ID bits cover every value of ``NUM_CONTEXTS``.
-- The walk scheduler offers one read a cycle to the AR skid buffer.
+- The walk scheduler offers one read a cycle to the AR skid buffer. Contexts that wait for a read take
+  turns, starting after the context that read last, and the two walk-cache lookups and the walk answers
+  take turns the same way. A lowest-first order would starve the contexts above the 16 read slots.
 - A returning beat is captured whole at the south edge. The 64-bit lane is selected in the next cycle by
   the address bits [4:3] that the context kept.
 - A guest 2 MB leaf backed by host 4 KB pages gives a 4 KB splinter that records the 2 MB guest frame.

@@ -209,6 +209,25 @@ ends. They run with ``tb/run_bench.sh`` only (``make bench-rules``), because the
 bench on flat netlists too. ``make bench-rules-bad`` drops the stage-2 state from the window in a
 copy of the RTL, which the first check must catch. Both run in CI.
 
+Read turns
+----------
+
+``+test=read_turns +seed=15`` keeps more walks busy than there are read slots. It offers 820 requests
+for new pages in eight domains back to back, half behind 4 KB and half behind 2 MB guest leaves, all
+over 4 KB host leaves. ``iotlb_rsp_ready`` and ``axi_arready`` stay high and memory answers every read
+25 cycles after its address, so the run lasts about 24,000 cycles. Requests are checked in order, each
+answered within 4,000 cycles of the one before, which is about two full walks at that latency.
+
+``tb/ptw_tb_turns.sv`` binds a check into ``ptw_walk``. For every context it counts the cycles from a
+read's return to the grant of the same walk's next read, and it fails the run when one count exceeds
+``NUM_CONTEXTS`` memory latencies (575 cycles with 23 contexts). Every context must read at least once.
+``tb/run_turns.sh`` builds the bench with the check and runs read_turns, on the RTL (``make read-turns``)
+and on the patched copy (``make eco-read-turns``). ``make read-turns-bad`` and
+``make eco-read-turns-bad`` put a lowest-context-first pick back into copies of each, which must fail.
+All four run in CI. The run is listed in ``tb/eco_runs.txt``. ``tb/runs.txt`` is a locked copy without
+it and the sign-off's bench already has twelve runs, so the base RTL runs it through
+``make read-turns`` only.
+
 Late change
 -----------
 

@@ -11,7 +11,7 @@
 @@ -167,6 +168,8 @@
      logic         walking;
      logic         step;
-     logic         kill_here;
+     (* keep *) logic kill_here;  // one net, where an ECO can change which walks a descriptor kills
 +    logic         restart_here;
 +    logic         guest_2mb;
      logic         fill_wanted;
@@ -25,7 +25,7 @@
      logic [51:12] htable_d;
      logic [47:12] gtable_d;
      logic [1:0]   glevel_d;
-@@ -213,7 +217,9 @@
+@@ -214,7 +218,9 @@
      assign gpsc_request[c] = ~killed & ~pend & (state == S_GPSC);
      assign s2wc_request[c] = ~killed & ~pend & (state == S_S2);
      assign fill_wanted = ~killed & (cause == CAUSE_NONE);
@@ -36,7 +36,7 @@
  
      // beat decode
      assign host_leaf = (hlevel == 2'd0) | ((hlevel != 2'd3) & beat_large);
-@@ -279,6 +285,7 @@
+@@ -280,6 +286,7 @@
        state_d = state;
        pend_d = pend;
        killed_d = killed;
@@ -44,7 +44,7 @@
        if (ar_grant[c] | gpsc_grant[c] | s2wc_grant[c]) begin
          pend_d = 1'b1;
        end
-@@ -291,8 +298,14 @@
+@@ -292,8 +299,14 @@
        if (killed & ~pend & walking) begin
          state_d = S_DONE;
        end
@@ -59,7 +59,7 @@
        end
        if (finish_grant[c]) begin
          state_d = fill_wanted ? S_FILL : S_IDLE;
-@@ -312,10 +325,12 @@
+@@ -313,10 +326,12 @@
          state <= S_IDLE;
          pend <= 1'b0;
          killed <= 1'b0;
@@ -72,7 +72,7 @@
        end
      end
  
-@@ -340,6 +355,7 @@
+@@ -341,6 +356,7 @@
          if (state == S_TABLE) begin
            gtable_d = beat_addr[47:12];
            glevel_d = 2'd3;
@@ -80,13 +80,14 @@
          end else if (state == S_HOST) begin
            if (host_leaf) begin
              htable_d = host_frame;
-@@ -427,12 +443,18 @@
+@@ -428,13 +444,19 @@
      assign result_size = (gsize < hsize) ? gsize : hsize;
      assign iova_keep = has_result ? page_keep(result_size) : page_keep(2'd2);
      assign gpa_exposed = has_result | (state == S_S2) | (state == S_HOST) | (state == S_GUEST);
--    assign gpa_keep = has_result ? page_keep(2'd1) : page_keep(2'd0);
+-    assign gpa_wide = has_result;
 +    assign guest_2mb = final_page & (gsize == 2'd1) & ((state == S_S2) | (state == S_HOST));
-+    assign gpa_keep = (has_result | guest_2mb) ? page_keep(2'd1) : page_keep(2'd0);
++    assign gpa_wide = has_result | guest_2mb;
+     assign gpa_keep = gpa_wide ? page_keep(2'd1) : page_keep(2'd0);
      assign match = (dom == kill_dom)
                     & (kill_domain
                        | (kill_iova & overlap(kill_base, kill_keep, iova, iova_keep))

@@ -1992,8 +1992,49 @@ def build_stress_b():
     return build_stress("stress_b", 313, guest_levels=(0, 1, 2, 2), host_levels=(0, 0, 1, 2, 2))
 
 
+# READ TURNS
+# More walks than read slots, every request a new page and memory answering every read 25 cycles
+# after its address, so a walk that waits for a slot is passed over only while the others take
+# theirs in turn. Requests are checked in order, each answered within ANSWER_BOUND cycles of the
+# one before.
+
+READ_TURNS_LATENCY = 25
+READ_TURNS_REQUESTS = 820
+ANSWER_BOUND = 4000
+
+
+def build_read_turns():
+    case = Case("read_turns", 1515, 500)
+    case.set_limit = None
+    world = case.world
+    dt_base = new_dt_base(world)
+    domains = [Domain(world, number, dt_base) for number in domain_numbers(world, 8)]
+    keys = []
+    while len(keys) < READ_TURNS_REQUESTS:
+        domain = world.rng.choice(domains)
+        base = random_iova(case, 1)
+        if world.rng.random() < 0.5:
+            region = domain.map_region(base + (world.rng.randrange(512) << 12), 0, 0)
+            keys.append(case.key(domain, region.page(0), world.rng.choice((1, 2, 4))))
+        else:
+            region = domain.map_region(base, 1, 0)
+            for index in world.rng.sample(range(512), 4):
+                keys.append(case.key(domain, region.page(index), world.rng.choice((1, 2, 4))))
+    keys = keys[:READ_TURNS_REQUESTS]
+    world.rng.shuffle(keys)
+
+    case.start(dt_base)
+    case.command("KNOBS", 0, knobs(latency=(READ_TURNS_LATENCY, READ_TURNS_LATENCY)))
+    first, last = case.push(keys)
+    for index in range(first, last):
+        case.command("ANSWERED", ANSWER_BOUND, index | (index + 1) << 32)
+    drain(case, counters=True)
+    case.finish()
+    return case
+
+
 BUILDERS = [build_workload, build_walks, build_stress, build_stress_b, build_inval, build_directed,
-            build_reset_core, build_reset_cfg, build_sweep]
+            build_reset_core, build_reset_cfg, build_sweep, build_read_turns]
 
 
 def main():

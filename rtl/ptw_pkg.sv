@@ -49,6 +49,19 @@ package ptw_pkg;
     first_one = request & (~request + 32'd1);
   endfunction
 
+  // Lowest set bit of a request vector at or above the turn mask, else its lowest set bit: the
+  // request after the last one granted goes first, in turn.
+  function automatic logic [31:0] pick_in_turn(input logic [31:0] request, input logic [31:0] mask);
+    logic [31:0] upper;
+    upper = request & mask;
+    pick_in_turn = (upper != '0) ? first_one(upper) : first_one(request);
+  endfunction
+
+  // Turn mask after a one-hot grant: the bits above it.
+  function automatic logic [31:0] turn_after(input logic [31:0] grant);
+    turn_after = ~((grant << 1) - 32'd1);
+  endfunction
+
   // Index of a one-hot vector.
   function automatic logic [4:0] index_of(input logic [31:0] onehot);
     index_of = '0;

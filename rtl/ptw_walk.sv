@@ -118,7 +118,7 @@ module ptw_walk
   logic [N-1:0]        ar_request;
   logic [N-1:0]        gpsc_request;
   logic [N-1:0]        s2wc_request;
-  logic [N-1:0]        finish_request;
+  (* keep *) logic [N-1:0] finish_request;  // one net a context, where an ECO can gate the answer
   logic [N-1:0]        beat_here;
   logic [N-1:0]        ar_grant;
   logic [N-1:0]        gpsc_grant;
@@ -166,7 +166,7 @@ module ptw_walk
     logic         fill_done_here;
     logic         walking;
     logic         step;
-    logic         kill_here;
+    (* keep *) logic kill_here;  // one net, where an ECO can change which walks a descriptor kills
     logic         fill_wanted;
     logic         host_leaf;
     logic         guest_leaf;
@@ -191,6 +191,7 @@ module ptw_walk
     logic [1:0]   result_size;
     logic [47:12] iova_keep;
     logic [47:12] gpa_keep;
+    (* keep *) logic gpa_wide;  // one net, where an ECO can widen the guest-physical compare
     logic         gpa_exposed;
     logic         match;
     logic         req_clk;
@@ -427,7 +428,8 @@ module ptw_walk
     assign result_size = (gsize < hsize) ? gsize : hsize;
     assign iova_keep = has_result ? page_keep(result_size) : page_keep(2'd2);
     assign gpa_exposed = has_result | (state == S_S2) | (state == S_HOST) | (state == S_GUEST);
-    assign gpa_keep = has_result ? page_keep(2'd1) : page_keep(2'd0);
+    assign gpa_wide = has_result;
+    assign gpa_keep = gpa_wide ? page_keep(2'd1) : page_keep(2'd0);
     assign match = (dom == kill_dom)
                    & (kill_domain
                       | (kill_iova & overlap(kill_base, kill_keep, iova, iova_keep))
@@ -475,6 +477,36 @@ module ptw_walk
     assign all_cause[c] = cause;
   end
 
+  // TURNS
+  // Each shared resource serves its waiting contexts in turn: the pick starts at the context after
+  // the one granted last, so that no context is passed over more than once by each other context.
+  logic [N-1:0] ar_turn;
+  logic [N-1:0] gpsc_turn;
+  logic [N-1:0] s2wc_turn;
+  logic [N-1:0] finish_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_turn <= '0;
+      gpsc_turn <= '0;
+      s2wc_turn <= '0;
+      finish_turn <= '0;
+    end else begin
+      if (ar_grant != '0) begin
+        ar_turn <= N'(turn_after(32'(ar_grant)));
+      end
+      if (gpsc_grant != '0) begin
+        gpsc_turn <= N'(turn_after(32'(gpsc_grant)));
+      end
+      if (s2wc_grant != '0) begin
+        s2wc_turn <= N'(turn_after(32'(s2wc_grant)));
+      end
+      if (finish_grant != '0) begin
+        finish_turn <= N'(turn_after(32'(finish_grant)));
+      end
+    end
+  end
+
   // READ ISSUE
   logic [N-1:0] ar_pick;
   logic [51:12] ar_htable;
@@ -486,7 +518,7 @@ module ptw_walk
   logic [51:21] table_high;
   logic [51:21] base_high_next;
 
-  assign ar_pick = N'(first_one(32'(ar_request)));
+  assign ar_pick = N'(pick_in_turn(32'(ar_request), 32'(ar_turn)));
   assign ar_valid = (ar_request != '0) & ar_space;
   assign ar_grant = ar_space ? ar_pick : '0;
 
@@ -517,8 +549,8 @@ module ptw_walk
   logic [N-1:0] gpsc_pick;
   logic [N-1:0] s2wc_pick;
 
-  assign gpsc_pick = N'(first_one(32'(gpsc_request)));
-  assign s2wc_pick = N'(first_one(32'(s2wc_request)));
+  assign gpsc_pick = N'(pick_in_turn(32'(gpsc_request), 32'(gpsc_turn)));
+  assign s2wc_pick = N'(pick_in_turn(32'(s2wc_request), 32'(s2wc_turn)));
   assign gpsc_lookup_valid = gpsc_request != '0;
   assign s2wc_lookup_valid = s2wc_request != '0;
   assign gpsc_grant = gpsc_lookup_grant ? gpsc_pick : '0;
@@ -612,7 +644,7 @@ module ptw_walk
   logic [1:0]   fin_size;
   logic [2:0]   answer_cause;
 
-  assign finish_pick = N'(first_one(32'(finish_request)));
+  assign finish_pick = N'(pick_in_turn(32'(finish_request), 32'(finish_turn)));
   assign finish_valid = (finish_request != '0) & rsp_ok & ~inv_accept;
   assign finish_grant = finish_valid ? finish_pick : '0;
 

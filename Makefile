@@ -21,7 +21,7 @@ LAYOUT_INPUTS = flow/settings.tcl flow/common.tcl flow/scan.tcl constraints/ptw.
 
 # A stage's output goes when its run fails, so that a half-written checkpoint never counts.
 .DELETE_ON_ERROR:
-.PHONY: signoff-eco sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad scan-leaves scan-leaves-bad hold-gap xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
+.PHONY: signoff-eco sram-clock sram-clock-bad ci ci-function bench-check cases-check docs-check synth floorplan pdn place cts route finish gds pictures equivalence equivalence-place equivalence-final equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-reports check-reports-bad check-reports-final check-reports-final-bad report-cases ci-flow signoff signoff-scripts signoff-quick scan-check scan-check-bad scan-leaves scan-leaves-bad hold-gap xcheck xcheck-netlist xcheck-bad xcheck-netlist-bad vt-check vt-check-bad outline-check outline-check-bad FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -200,10 +200,34 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 check-floorplan-final: $(FLOW_DIR)/7_final.def
 	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/7_final.def
 
-# The report check must fail on a folder with a missing log and an illegal macro.
+# Every rule of both tables must fail on its bad case, and a missing file must fail every rule on
+# it. The setup checks of the cases are real reports of the placed and the clock-tree layouts, with
+# one output and one input left without a delay and one clock gate disabled. make report-cases
+# writes them again (flow/report_cases.tcl).
+REPORT_CASES = tools/report_cases
+REPORT_CASES_BUILD = build/report-cases
+
 check-reports-bad:
-	$(PYTHON) tests/expect_failure.py tests/cases/flow/reports_bad.expect -- \
-	    $(PYTHON) flow/check_reports.py tools/report_rules.tsv tests/cases/flow/reports_bad
+	$(PYTHON) tests/expect_failure.py $(REPORT_CASES)/place.expect -- \
+	    $(PYTHON) flow/check_reports.py tools/report_rules.tsv $(REPORT_CASES)/place
+	$(PYTHON) tests/expect_failure.py $(REPORT_CASES)/missing.expect -- \
+	    $(PYTHON) flow/check_reports.py tools/report_rules.tsv $(REPORT_CASES)/final
+
+check-reports-final-bad:
+	$(PYTHON) tests/expect_failure.py $(REPORT_CASES)/final.expect -- \
+	    $(PYTHON) flow/check_reports.py tools/report_rules_final.tsv $(REPORT_CASES)/final
+
+report-cases: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/5_cts.odb
+	@mkdir -p $(REPORT_CASES_BUILD)
+	@for pair in 4_place:place 5_cts:final; do \
+	    stage=$${pair%%:*}; folder=$${pair##*:}; \
+	    REPORT_STAGE=$$stage REPORT_CASES_DIR=$(REPORT_CASES_BUILD) $(LAYOUT) flow/report_cases.tcl \
+	        > $(REPORT_CASES_BUILD)/$$stage.log 2>&1 || { tail -20 $(REPORT_CASES_BUILD)/$$stage.log; exit 1; }; \
+	    { echo "# check_setup -verbose on $$stage.odb, three times: written by make report-cases (flow/report_cases.tcl)"; \
+	      cat $(REPORT_CASES_BUILD)/$${stage}_setup_one.rpt $(REPORT_CASES_BUILD)/$${stage}_setup_input.rpt \
+	          $(REPORT_CASES_BUILD)/$${stage}_setup_unclocked.rpt; } > $(REPORT_CASES)/$$folder/$${stage}_setup.rpt; \
+	    echo "$(REPORT_CASES)/$$folder/$${stage}_setup.rpt written"; \
+	done
 
 # The check must fail on a floorplan that breaks its rules.
 check-floorplan-bad:
@@ -219,6 +243,7 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-reports-bad
+	$(MAKE) check-reports-final-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_DIR)/4_place.v
 	$(MAKE) scan-check-bad SCAN_NETLIST=$(FLOW_DIR)/4_place.v

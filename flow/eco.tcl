@@ -406,12 +406,34 @@ foreach box $eco_boxes {
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
     puts "ECO fence box [format {%.2f %.2f %.2f %.2f} $x0 $y0 $x1 $y1]"
 }
+# A gate of the patch that hands its output back to the base (the gated finish requests, the
+# terms at the kill, hold and keep-mask pins and the restart arms at the state registers) is
+# placed by the placer beside the cells it drives, outside the fence. In the strip each of these
+# put its late base input through a round trip of 40 to 80 um: with every new cell fenced, the
+# stage ended at -22.8 ps, and at +4.3 ps with these beside their loads (eco-10 trials).
 set group [odb::dbGroup_create $region eco_group]
+set handing_back 0
 foreach inst [$block getInsts] {
-    if {![dict exists $base_master [$inst getName]]} {
+    if {[dict exists $base_master [$inst getName]]} continue
+    set drives_base 0
+    if {![[$inst getMaster] isSequential]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [dict exists $base_master [[$load getInst] getName]]} {
+                    set drives_base 1
+                }
+            }
+        }
+    }
+    if {$drives_base} {
+        incr handing_back
+    } else {
         $group addInst $inst
     }
 }
+puts "ECO placement: $handing_back new cells that drive cells of the base stand outside the fence"
+
 global_placement -incremental -routability_driven -density $eco_density
 # The new leaf's buffer goes to the centre of its flops as placed; legalizing then finds it a site.
 set sum_x 0

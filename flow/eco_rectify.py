@@ -82,6 +82,8 @@ REST_DEPTH = 16
 REST_PINS = 6000
 SPARE_REACH = 20.0
 # Probes of sub-terms that the base may hold as nets; where it does not, they are built.
+# A probe that equals a net which the base RTL keeps takes that net's name in the probe netlist.
+KEPT_PROBES = {"p_fr": "u_walk.finish_request[{context}]", "p_has_result": "u_walk.g_ctx[{context}].gpa_wide"}
 OPTIONAL = ("p_fg", "p_start", "p_hold", "p_fdh", "p_fdc", "p_s2_host", "p_gsize1")
 STRIP_HEIGHT = 8.64
 ROW = 1.08
@@ -693,8 +695,24 @@ class Rectifier:
 
 
     # PROBES AND REGISTERS
+    def kept_select(self, context):
+        """The kept net gpa_wide of a context and whether it carries has_result's complement, or
+        None where the final netlist has no such net with that function."""
+        net = f"u_walk.g_ctx[{context}].gpa_wide"
+        if net not in self.fl.literal:
+            return None
+        has = self.sim.sig(self.probe_literal(context, "p_has_result"))
+        sig = self.sim.sig(self.fl.literal[net])
+        if sig == has:
+            return (net, False)
+        if sig == has ^ self.sim.mask:
+            return (net, True)
+        return None
+
     def probe_literal(self, context, name):
         net = f"u_walk.g_ctx[{context}].{name}"
+        if net not in self.pl.literal and name in KEPT_PROBES:
+            net = KEPT_PROBES[name].format(context=context)
         if net not in self.pl.literal:
             raise Fail(f"probe {net} is not in the probe netlist")
         return self.pl.literal[net]
@@ -843,14 +861,22 @@ class Rectifier:
             g2_net = self.realize(g2, c, "guest_2mb")
             g2_op = ("op", g2_net, False)
             goal = self.target(*killed_d, self.el0)
-            try:
-                found_point = self.search(c, "keep mask", killed_d, goal, self.lit(g2_net), [("or", False), ("and", True)], set())
+            # The base RTL keeps the mask's select as a net of its own, gpa_wide: where the final
+            # netlist still has it, the pins on it take the term.
+            kept = self.kept_select(c)
+            found_point = None
+            if kept is None:
+                try:
+                    found_point = self.search(c, "keep mask", killed_d, goal, self.lit(g2_net), [("or", False), ("and", True)], set())
+                except Fail:
+                    found_point = None
+            if found_point:
                 depth, g, p, form, _, clone = found_point
                 self.apply_point(g, p, form, g2_op, c, "keep mask [20:12] or guest_2mb", clone)
                 self.record(c, "keep mask [20:12]", g, p, form, depth, clone)
-            except Fail:
+            else:
                 # The base split the mask's terms: each of its pins on has_result reads has_result | guest_2mb.
-                hr_net, hr_inv = found[(c, "p_has_result")]
+                hr_net, hr_inv = kept if kept else found[(c, "p_has_result")]
                 form = ("or", False) if not hr_inv else ("and", True)
                 pins = self.search_net(c, "keep mask", killed_d, goal, hr_net, self.lit(g2_net), form)
                 g2_used = g2_op
@@ -955,13 +981,13 @@ class Rectifier:
             fill_done_here = ("and", decode, ("and", ("and", s0, s1), s2))
             if (c, "p_fdh") in found:
                 fill_done_here = ("op",) + found[(c, "p_fdh")]
-            # Where the base has no net of the finish grant, the term goes without it: the grant
-            # reads the finish request, which ~restart now gates. The search's proof decides.
+            # The term goes without the finish grant: the grant reads the finish request, which
+            # ~restart now gates, so it is low whenever the arm is taken. The grant is the latest
+            # signal of the state's cone, and with it in the term the arm waited for it (eco-10).
+            # The search's proof decides.
             overrides = None
             if (c, "p_start") in found:
                 overrides = ("or", ("op",) + found[(c, "p_start")], fill_done_here)
-                if (c, "p_fg") in found:
-                    overrides = ("or", ("op",) + found[(c, "p_fg")], overrides)
             arm_net = full_net = hold_net = None
             for bit, forms in ((0, [("or", False), ("and", True)]), (1, [("and", True), ("or", False)]),
                                (2, [("and", True), ("or", False)])):

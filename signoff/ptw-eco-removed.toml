@@ -2,7 +2,6 @@
 # Written by flow/eco_rectify.py; each is the tie of a spare that now carries logic.
 [frozen]
 except = [
-    "spare_aoi21x1_0_tie",
     "spare_nand2x1_9_tie",
     "spare_nor2x1_0_tie",
     "spare_nor2x1_1_tie",

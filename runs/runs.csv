@@ -55,3 +55,11 @@ eco-09,38c5325,eco,11.4,0.0,8.5,89,0,9586.8
 signoff-eco-09,38c5325,signoff-partial,38.0,0.0,8.4,0,0,9586.8
 release-1.3-ptw,83a3fe3,signoff,89.9,0.0,8.4,0,0,9441.2
 release-1.3-ptw-eco,83a3fe3,signoff,38.0,0.0,8.4,0,0,9586.8
+route-09,f2013af,finish,70.5,0.0,9.1,0,0,9493.0
+rec-base,8aa9a81+views,signoff,88.2,0.0,9.0,0,0,9493.0
+eco-10a,f2013af,eco,-22.8,-348.0,9.2,,0,9619.7
+eco-10b,f2013af+edits,eco,-27.7,-203.6,9.1,88,0,9632.9
+eco-10c,f2013af+edits,eco,-19.8,-103.5,9.2,39,0,9609.7
+eco-10d,f2013af+edits,eco,4.3,0.0,9.1,6,0,9595.0
+eco-10,75a5585,eco,7.1,0.0,9.1,1,0,9586.4
+rec-eco,75a5585+views,signoff,22.6,0.0,9.0,0,0,9586.4

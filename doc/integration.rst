@@ -8,9 +8,8 @@ place, supply, clock, time and test the block. Ports, registers and their behavi
 
 ``make handoff`` writes the views below from the flow's final layout into ``build/handoff/``, with a
 ``MANIFEST`` of their sizes and SHA-256 digests. It runs the abstract and constraint checks first and
-stops if either fails. Every figure in this note was measured on the route-08 layout of releases 1.2 and 1.3
-(commit fa7ac10, base DEF sha256 ``5138f61b...``) and its record run signoff-05, unless it names
-another run.
+stops if either fails. Every figure in this note was measured on the route-09 layout (commit f2013af,
+base DEF sha256 ``28cd76ad...``) and its record run rec-base, unless it names another run.
 
 ==================================== ===========================================================
 File                                 Contents
@@ -27,30 +26,30 @@ File                                 Contents
 ``ptw_clock_latency_*.txt``           clock latency at SS and FF
 ==================================== ===========================================================
 
-The hand-off of route-08, as ``make handoff`` wrote it at commit fa7ac10 (the first 16 hex digits of
+The hand-off of route-09, as ``make handoff`` wrote it at commit 8aa9a81 (the first 16 hex digits of
 each digest; ``MANIFEST`` has them whole):
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  154,928,590 010a776b51256cf5
+``ptw.gds``                  155,765,710 4c1a462c0c3dbd2a
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    8,900,443   dc29278ef5e85c4a
-``ptw_FF.lib``               1,640,873   9fbdc6b18aeff846
-``ptw_FF.spef``              117,367,904 7b3a9f048dc2b105
-``ptw_SS.lib``               1,637,418   eda8d695d1146b8d
-``ptw_SS.spef``              117,367,904 7b3a9f048dc2b105
-``ptw_clock_latency_FF.txt`` 319         ff5c3fce33752992
-``ptw_clock_latency_SS.txt`` 319         69351dee8417b55f
-``ptw_func.sdc``             8,030       484cad80caa206b9
-``ptw_pg.v``                 10,915,453  dcdc02ffb787ae32
+``ptw.v``                    8,970,829   2c1dff54bb14a16f
+``ptw_FF.lib``               1,648,985   4a6496cd3860ead4
+``ptw_FF.spef``              119,735,320 659b348f6771a353
+``ptw_SS.lib``               1,615,040   ca167c905c7fa98b
+``ptw_SS.spef``              119,735,320 659b348f6771a353
+``ptw_clock_latency_FF.txt`` 319         ffc186aae041fce4
+``ptw_clock_latency_SS.txt`` 319         efaf31192f46b2c3
+``ptw_func.sdc``             7,754       cf233dfa476a110d
+``ptw_pg.v``                 10,997,299  e7d69d74d06ed72a
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,741       c91e5f3d3945345b
+``ptw_shift.sdc``            7,825       32824fb1a4ff095c
 ============================ =========== ================================================================
 
 The GDS holds the time at which it was written, so its digest changes with every build while its
 content does not. The two SPEF files are the same (see Constraints and models). The abstract and the
-pin list are byte for byte those of releases 1.0, 1.1 and 1.2: outline, pins, pin order, obstructions,
+pin list are byte for byte those of releases 1.0 to 1.3, because outline, pins, pin order, obstructions,
 supply straps and macro placement have not changed.
 
 Placement
@@ -95,23 +94,23 @@ gates.
 ========== ========== ====== =========== ========== ========== ===========
 Corner     Clock      Sinks  Count       Least (ps) Mean (ps)  Most (ps)
 ========== ========== ====== =========== ========== ========== ===========
-SS         core_clk   flops  10,829      297.8      338.3      387.7
-SS         core_clk   SRAMs  16          261.8      310.2      344.4
-SS         cfg_clk    flops  265         146.8      160.9      174.2
-FF         core_clk   flops  10,829      166.9      191.5      221.6
-FF         core_clk   SRAMs  16          160.2      179.8      197.7
-FF         cfg_clk    flops  265         83.5       92.7       101.4
+SS         core_clk   flops  10,921      280.8      325.6      394.1
+SS         core_clk   SRAMs  16          262.7      292.0      327.3
+SS         cfg_clk    flops  265         159.2      174.5      189.5
+FF         core_clk   flops  10,921      159.5      185.3      218.9
+FF         core_clk   SRAMs  16          152.8      170.4      189.7
+FF         cfg_clk    flops  265         86.5       95.0       104.6
 ========== ========== ====== =========== ========== ========== ===========
 
-These come from the timing-model sessions of ``make views-lib`` on the extracted route-08 layout,
+These come from the timing-model sessions of ``make views-lib`` on the extracted route-09 layout,
 mode func (``ptw_clock_latency_SS.txt`` and ``ptw_clock_latency_FF.txt``). A real edge at the port
 adds to them, about 15 ps at SS for a 40 ps transition. The timing models carry the tree's delay as
-clock-tree-path tables over the input transition, without derates, and at an ideal edge their values
-lie inside the ranges above.
+clock-tree-path tables over the input transition, without derates, and at an ideal rising edge their
+values lie inside the ranges above.
 
 The port budgets count from the mean arrival at the block's registers. The die's tree must therefore
-bring ``core_clk`` to the port about 338 ps (SS) and 192 ps (FF) ahead of the die's own registers that
-talk to ``ptw``, and ``cfg_clk`` about 161 ps and 93 ps ahead.
+bring ``core_clk`` to the port about 326 ps (SS) and 185 ps (FF) ahead of the die's own registers that
+talk to ``ptw``, and ``cfg_clk`` about 175 ps and 95 ps ahead.
 
 Supplies
 --------
@@ -126,9 +125,9 @@ Sign-off's static IR-drop run assumes bumps of each rail on a 50 um pitch over t
 bumps offset by half a pitch in x and in y, each fed as one point on the nearest M9 strap of its rail.
 In block coordinates the VDD bumps stand at x = 32.4 + 50 i, y = 13.56 + 50 j and the VSS bumps at
 x = 7.4 + 50 i, y = 38.56 + 50 j, and a strap of each rail passes within 2 um of every bump centre.
-The die must give that pitch or a finer one. On route-08, in the release run release-1.2, the worst drop was 1.37% (9.6 mV) on VDD
-and 1.30% on VSS, at the walk caches in the south-east corner, against the block's 3%. The die's own
-drop above M9 adds to it.
+The die must give that pitch or a finer one. In the record run rec-base the worst drop was 1.38%
+(9.67 mV) on VDD and 1.31% (9.18 mV) on VSS, at the stage-2 walk caches in the south-east corner,
+against the block's 3%. The die's own drop above M9 adds to it.
 
 Keep-out
 --------
@@ -145,17 +144,17 @@ They source no file, hold numbers for every budget, and set their mode's clocks 
 directly. Clocks are propagated, and each port budget names its reference register, the one whose
 clock arrival lies nearest the mean at SS and FF together.
 
-========== =========================================================== ===============================
+========== =========================================================== ===========================================
 Clock      Reference register in func                                  in shift
-========== =========================================================== ===============================
-core_clk   ``u_miss.g_entry[1].entry_request[2]$_DFF_P_/CLK``            ``u_inv.act_dom[3]$_DFFE_PP_/CLK``
-cfg_clk    ``u_regs.cfg_send_dt_base[26]$_DFFE_PP_/CLK``                 the same
-========== =========================================================== ===============================
+========== =========================================================== ===========================================
+core_clk   ``u_walk.g_ctx[16].iova[29]$_DFF_P_/CLK``                     ``u_walk.g_ctx[15].state[2]$_DFFE_PP_/CLK``
+cfg_clk    ``u_regs.cfg_send_req$_DFFE_PP_/CLK``                         the same
+========== =========================================================== ===========================================
 
 Names of pins and registers need the instance's path in front of them at the die. ``make
 views-sdc-check`` reads each file into OpenSTA with ``ptw.v`` and requires that every object matches
-and that as many endpoints have a setup check and a hold check as under the source: 23,884 and 23,880
-in func, and 5,779 and 3,210 in shift (``make handoff`` at commit fa7ac10).
+and that as many endpoints have a setup check and a hold check as under the source: 24,068 and 24,064
+in func, and 5,963 and 3,394 in shift (``make handoff`` at commit 8aa9a81).
 
 ================= ===== ============= ==============
 Ports             Clock Input (ps)    Output (ps)
@@ -174,7 +173,7 @@ driver would count into every arc. ``ptw_SS.lib`` is at 0.63 V and 100 C, ``ptw_
 derates every cell counts these twice on the arcs of ``ptw``. Their clock-tree-path tables hold no
 derate. Exceptions with ``-to``, which inside the block are the clock crossings, are left out of the
 models, and that can make them tighter than the block. Their area is that of the cells and macros
-(23,200.7 um2 on route-08), not of the outline.
+(23,252.5 um2 on route-09), not of the outline.
 
 Both SPEF files come from the platform's one set of extraction rules and are the same. The flow itself
 writes one extraction without a corner, and sign-off writes its own for each corner in its run folder.
@@ -190,13 +189,13 @@ complement of what went in.
 ===== ======== ===== ================= ================== ==================
 Chain Clock    Flops Input             Output             Output against input
 ===== ======== ===== ================= ================== ==================
-0     core_clk 1,543 ``scan_in[0]``    ``scan_out[0]``    inverted
-1     core_clk 1,548 ``scan_in[1]``    ``scan_out[1]``    the same
-2     core_clk 1,546 ``scan_in[2]``    ``scan_out[2]``    the same
-3     core_clk 1,546 ``scan_in[3]``    ``scan_out[3]``    the same
-4     core_clk 1,540 ``scan_in[4]``    ``scan_out[4]``    the same
-5     core_clk 1,550 ``scan_in[5]``    ``scan_out[5]``    the same
-6     core_clk 1,541 ``scan_in[6]``    ``scan_out[6]``    inverted
+0     core_clk 1,559 ``scan_in[0]``    ``scan_out[0]``    inverted
+1     core_clk 1,555 ``scan_in[1]``    ``scan_out[1]``    inverted
+2     core_clk 1,564 ``scan_in[2]``    ``scan_out[2]``    the same
+3     core_clk 1,550 ``scan_in[3]``    ``scan_out[3]``    the same
+4     core_clk 1,562 ``scan_in[4]``    ``scan_out[4]``    the same
+5     core_clk 1,554 ``scan_in[5]``    ``scan_out[5]``    the same
+6     core_clk 1,562 ``scan_in[6]``    ``scan_out[6]``    the same
 7     cfg_clk  256   ``scan_in[7]``    ``scan_out[7]``    the same
 ===== ======== ===== ================= ================== ==================
 
@@ -205,14 +204,14 @@ and 1.1 stitched them by place before the tree, and their lengths differ). The f
 the tree follow each other on one chain, in nearest-neighbour order from the flop nearest to where
 the chain comes in. The leaves follow the order of a walk down the tree, the leaves under one tree
 buffer one after the other, nearest first. Chains 0 to 6 are cut from that walk at leaf boundaries so
-that their lengths lie within one leaf's sinks of each other (the largest leaf has 34). On route-08
-the chains change leaf 794 times, 68 of those links carry a hold buffer, and no link between two
-flops of one leaf carries one (runs/route-08.rst, ``make scan-leaves``). The scan ports, their edges
-and their order are those of release 1.1. A test program must therefore be generated from the
+that their lengths lie within one leaf's sinks of each other (the largest leaf has 33). On route-09
+the chains change leaf 851 times and carry 54 hold buffers, none of them on a link between two flops
+of one leaf (``make scan-leaves``). The scan ports, their edges and their order are those of release
+1.1. A test program must therefore be generated from the
 netlist of the build it tests: the chain order of release 1.1 does not hold for 1.2.
 
-We traced the lengths in the final netlist of route-08, and ``make scan-check`` shifts a pattern
-through all eight chains (11,070 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
+We traced the lengths in the final netlist of route-09, and ``make scan-check`` shifts a pattern
+through all eight chains (11,162 flops). To shift, hold ``scan_en`` and ``test_mode`` high and run both
 clocks at 10 ns. ``scan_en`` opens every clock gate except those of the eight walk-cache macros, which
 follow their chip enable. ``test_mode`` takes both resets past their synchronizers, so the tester drives
 each reset directly and must hold both still while it shifts.
@@ -244,78 +243,82 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on the base. Release 1.3 hands off eco-09, made on route-08 with the patch and
-rectifier of release 1.2 and a new ECO stage: 478 gates (12 of them on spares) and 23 restart flops,
-all in the ECO strip under the splinter band, with one clock buffer of their own, 665 buffers planned
-on the long nets between the strip and the contexts, 266 repair buffers, and the 12 spares' ties
-removed; no other cell of the base is removed, moved or resized (runs/eco-09.rst).
+laid out as an ECO on the base. For release 1.4 it is eco-10, made on route-09. The patch has 466
+gates (11 of them on spares) and 23 restart flops. The 192 gates that drive cells of the base are
+placed beside those cells outside the fence, and the other gates, the restart flops and their own
+clock buffer stand in the ECO strip under the splinter band. The ECO stage also plans 330 buffers on
+the long nets between the base and the patch, adds 178 repair cells and removes the ties of the 11
+spares. No other cell of the base is removed, moved or resized.
 ``make eco-handoff`` writes its views in the same form into ``build/handoff-eco/``. Its outline, pins,
 pin order, obstructions, supply straps and macros are the base's, and its ``ptw.lef`` and
 ``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
-place but the 12 ties that ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured
-on eco-09 (ECO DEF sha256 ``64ef4dd7...``, built at commit 38c5325) and its record run
-signoff-eco-09.
+place but the 11 ties that ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured
+on eco-10 (ECO DEF sha256 ``351de9ee...``, built at commit 75a5585) and its record run rec-eco.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  160,003,966 faaa973be44a639c
+``ptw.gds``                  158,711,610 b16a02894ce1803b
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,059,229   a5fc501e826dc05a
-``ptw_FF.lib``               1,640,845   7e12cd49a135e5c2
-``ptw_FF.spef``              126,408,699 27ec64ed934d3b8a
-``ptw_SS.lib``               1,637,680   0a684234ed7f28d1
-``ptw_SS.spef``              126,408,699 27ec64ed934d3b8a
-``ptw_clock_latency_FF.txt`` 319         5197d102ade34f8b
-``ptw_clock_latency_SS.txt`` 319         b51b6f78b73ced03
-``ptw_func.sdc``             8,050       a7c3300ddf769915
-``ptw_pg.v``                 11,116,509  8f1f0ced3622cad1
+``ptw.v``                    9,083,920   ad785ba4b246fb03
+``ptw_FF.lib``               1,649,282   52967744a57c5489
+``ptw_FF.spef``              124,925,060 e7af518b0de26a3a
+``ptw_SS.lib``               1,615,609   d7c70e20381fe587
+``ptw_SS.spef``              124,925,060 e7af518b0de26a3a
+``ptw_clock_latency_FF.txt`` 319         9700de891f23ed3f
+``ptw_clock_latency_SS.txt`` 319         3d179aa31fc2b677
+``ptw_func.sdc``             7,734       2a91a492ff0c51ff
+``ptw_pg.v``                 11,139,670  72b2250cd7f5d3cd
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,741       4af092ca1cf3c56c
+``ptw_shift.sdc``            7,585       a2e8c90b9c317c62
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- At SS ``core_clk`` reaches its 10,852 flops between 298.4 and 390.6 ps (mean 340.0), and at FF
-  between 167.5 and 225.0 ps (mean 192.5), within 2 ps of the base. The SRAMs and ``cfg_clk`` are as
-  in the latency files.
-- The constraint views name other reference registers: for ``core_clk``
-  ``u_miss.g_entry[2].entry_request[55]$_DFF_P_/CLK`` in func and ``u_intake.write_ptr$_DFF_P_/CLK``
-  in shift, and for ``cfg_clk`` ``u_regs.cfg_send_dt_base[21]$_DFFE_PP_/CLK``. The budgets are the
-  same.
-- Clock cells of the change: ``clkbuf_eco_restart_core_clk`` (BUFx6f), driven by the tree buffer
-  ``clkbuf_8_9__f_core_clk`` beside its seven leaf buffers, drives the 23 restart flops alone on
-  ``clknet_eco_restart_core_clk``. Its sinks see 29.3 ps of clock-pin slew at TT in sign-off (limit
-  60), and the flops' clock arrives 290.3 to 292.4 ps after the port at TT, 413.0 to 415.0 at SS and
-  221.0 to 223.2 at FF, within -10.3 to +6.9 ps of their own contexts' flops (``make eco-clock``).
-  No leaf of the base takes a new sink.
-- Scan order of the restart flops: they form one run on chain 5, positions 723 to 745 of 1,573,
-  after ``u_inv.act_dom[11]`` (the last flop of leaf 141) and before ``u_inv.head_dom[7]`` (the first
-  of leaf 142), both leaves under the same tree buffer as the new one. In shift order the run holds
-  the restart flops of contexts 22, 7, 17, 16, 6, 12, 18, 20, 21, 19, 9, 8, 10, 11, 13, 3, 4, 15, 14,
-  2, 5, 0 and 1. The rule for a leaf of the change's own clock buffer: its flops are one run, next
-  to a run of a leaf under the same tree buffer (``make scan-leaves``, rule ``eco_leaves``). Chain 5
-  is inverting with the 23 flops, the other chains are the base's, and the scan check shifts a
-  pattern through all eight chains (11,093 flops). Their scan enable comes from the base's scan
-  enable tree, at most four new flops on one of its leaf nets.
+- At SS ``core_clk`` reaches its 10,944 flops between 281.3 and 394.8 ps (mean 326.8), and at FF
+  between 159.8 and 219.2 ps (mean 185.9), within 1.2 ps of the base. The SRAMs and ``cfg_clk`` are
+  as in the latency files.
+- The constraint views name other reference registers for ``core_clk``, which are
+  ``u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK`` in func and ``u_miss.cnt_walk$_DFF_P_/CLK`` in shift. For
+  ``cfg_clk`` they name the base's. The budgets are the same.
+- The change has one clock cell of its own. ``clkbuf_eco_restart_core_clk`` (BUFx6f), driven by the
+  tree buffer ``clkbuf_7_5__f_core_clk`` beside its five leaf buffers, drives the 23 restart flops
+  alone on ``clknet_eco_restart_core_clk``. Its sinks see at most 29.3 ps of clock-pin slew at TT,
+  and the worst clock pin of eco-10 in sign-off sees 30.7 ps, on a flop of the base (limit 60). The
+  flops' clock arrives 265.6 to 267.2 ps after the port at TT, 378.9 to 380.4 at SS and 201.9 to
+  203.5 at FF, within -9.4 to +0.9 ps of their own contexts' flops (``make eco-clock``). No leaf of
+  the base takes a new sink.
+- The restart flops form one run on chain 2, positions 506 to 528 of 1,587, after
+  ``u_inv.act_dom[12]`` (the last flop of leaf 109) and before ``u_inv.head_dom[10]`` (the first of
+  leaf 108), both leaves under the same tree buffer as the new one. In shift order the run holds the
+  restart flops of contexts 4, 6, 2, 18, 10, 16, 14, 17, 22, 20, 21, 19, 9, 3, 8, 0, 12, 11, 1, 13,
+  5, 15 and 7. A leaf of the change's own clock buffer must be one run, next to a run of a leaf under
+  the same tree buffer (``make scan-leaves``, rule ``eco_leaves``), and this one is. Chain 2 is
+  inverting with the 23 flops, the other chains are the base's, and the scan check shifts a pattern
+  through all eight chains (11,185 flops). Chain 2 is now 37 flops longer than the shortest
+  ``core_clk`` chain, more than the 33 sinks of the largest leaf, so the balance rule of
+  ``make scan-leaves`` fails on eco-10. The restart flops take their scan enable from the base's
+  scan enable tree, at most four of them on one of its leaf nets.
 
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. Release 1.3 hands off eco-09;
-  release 1.2's eco-08, release 1.1's eco-04 and release 1.0's eco-02 are built from their own
-  commits, as the README says.
+- The late change is a patch on this layout, so two builds exist. route-09 and eco-10 are the layouts
+  of release 1.4. Release 1.3's route-08 and eco-09 are built from commit 83a3fe3, and release 1.2's
+  eco-08, release 1.1's eco-04 and release 1.0's eco-02 from their own commits, as the README says.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.
-- Hold at FF is met with 8.4 ps to spare in both builds. Flat timing at a top has read hold 4 to 6 ps
-  worse than a block alone on this kit, so the die should time ``ptw`` flat or keep that margin.
+- Hold at FF is met with 9.0 ps to spare in both builds (rec-base and rec-eco). Flat timing at a top
+  has read hold 4 to 6 ps worse than a block alone on this kit, so the die should time ``ptw`` flat or
+  keep that margin.
 
 What was not run
 ----------------
 
 - ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v`` beyond sign-off's own, which
-  ran on the same layouts in the release run release-1.2.
+  ran on the same layouts in the record runs rec-base and rec-eco. The release run of release 1.4 has
+  not been made.
 - The timing models were not compared with flat timing of the block at a top, and there is no model of
   mode shift and none at TT.
 - The abstract was tried in R0 only, with five routed nets, and not at a die.

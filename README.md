@@ -12,32 +12,34 @@ build that is handed off; `doc/integration.rst` is the note for the die team.
 
 ## Targets and results
 
-Release 1.3: the base is layout route-08 (runs/route-08.rst), the late change is eco-09 on route-08
-(runs/eco-09.rst). Every figure comes from the release run release-1.3, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of commit 83a3fe3 with an empty build folder
-(runs/release-1.3.rst), unless the row names another run.
+The layouts of the next release are the base route-09 (runs/route-09.rst) and the late change
+eco-10 on route-09 (runs/eco-10.rst), after the walk scheduler was made to take turns. Their figures
+come from the whole-sign-off record runs rec-base and rec-eco, made on the layouts and views that
+the landed commit builds, unless the row names another run. The fresh-clone release run of
+these layouts has not been made (see Status).
 
-| Target | Limit | ptw (route-08) | ptw-eco (eco-09) | Check |
+| Target | Limit | ptw (route-09) | ptw-eco (eco-10) | Check |
 |---|---|---|---|---|
 | Lookup rate | 800 M/s | 800.0 M/s | 800.0 M/s | sign-off `bench` |
 | Hit latency without contention | 5 cycles | 5 cycles | 5 cycles | sign-off `bench` |
-| Cell count | about 50,000 (ceiling 100,000) | 49,773 synthesized | 49,853 synthesized | sign-off `size` |
-| Setup, func, SS, extracted | no negative slack | +89.9 ps | +38.0 ps | sign-off `slack` |
-| Hold, func, FF, extracted | no negative slack | +8.4 ps | +8.4 ps | sign-off `slack` |
-| Setup and hold in mode shift | no negative slack | +5,127.3 ps at SS, +8.4 ps at FF | +5,127.3 ps at SS, +8.4 ps at FF | sign-off `slack` |
-| Clock-pin slew at TT | 60 ps | 28.3 ps | 29.3 ps | sign-off `clocks` |
-| SRAM clock-pin slew at SS | 227 ps (the macros' Liberty) | 77.2 ps | 77.2 ps | `make sram-clock`, `make eco-checks` |
-| Slew, capacitance, fanout | Liberty's limits | worst slew 283.2 ps of 320 | worst slew 283.2 ps of 320 | sign-off `electrical` |
-| Static IR drop | 3% per rail | VDD 1.37%, VSS 1.30% | VDD 1.37%, VSS 1.30% | sign-off `ir` |
-| Power on the workload | none | 82.253 mW | 82.341 mW | sign-off `power` |
-| SLVT share | at most 35% of cells | 0.4% | 1.5% | `make vt-check`, `make eco-checks` |
-| Utilization | 52% | 52.2% at freeze, 52.73% final | 53.06% | `make outline-check`, `make eco-checks` |
+| Cell count | about 50,000 (ceiling 100,000) | 50,456 synthesized | 51,879 synthesized | sign-off `size` |
+| Setup, func, SS, extracted | no negative slack | +88.2 ps | +22.6 ps | sign-off `slack` |
+| Hold, func, FF, extracted | no negative slack | +9.0 ps | +9.0 ps | sign-off `slack` |
+| Setup and hold in mode shift | no negative slack | +5,079.5 ps at SS, +9.0 ps at FF | +5,079.5 ps at SS, +9.0 ps at FF | sign-off `slack` |
+| Clock-pin slew at TT | 60 ps | 30.7 ps | 30.7 ps | sign-off `clocks` |
+| SRAM clock-pin slew at SS | 227 ps (the macros' Liberty) | 77.3 ps | 77.3 ps | `make sram-clock`, `make eco-checks` |
+| Slew, capacitance, fanout | Liberty's limits | worst slew 290.3 ps of 320 | worst slew 290.3 ps of 320 | sign-off `electrical` |
+| Static IR drop | 3% per rail | VDD 1.38%, VSS 1.31% | VDD 1.38%, VSS 1.31% | sign-off `ir` |
+| Power on the workload | none | 82.581 mW | 82.644 mW | sign-off `power` |
+| SLVT share | at most 35% of cells | 1.0% | 1.6% | `make vt-check`, `make eco-checks` |
+| Utilization | 52% | 52.2% at freeze, 52.85% final | 53.06% | `make outline-check`, `make eco-checks` |
 | Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um | the same, frozen | sign-off `goals`, `frozen` |
 | DRC, LVS, crossings, equivalence | clean | pass | pass | sign-off |
 | Router markers, overflow | none | 0 and 0 | 0 and 0 | sign-off `routing` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Scan shift | every chain, full scan | 8 chains, 11,070 flops | 8 chains, 11,093 flops | `make scan-check`, `make eco-checks` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| Scan shift | every chain, full scan | 8 chains, 11,162 flops | 8 chains, 11,185 flops | `make scan-check`, `make eco-checks` |
+| Read turns | every context's wait between reads within 575 cycles | 53 cycles | 53 cycles | `make read-turns`, `make eco-read-turns` |
 
 Figures that rest on the SRAM macros' timing are estimates, because the macros have a typical view
 only (derated by 10%), and the macros' power is the specification's assumed figure added to their
@@ -46,16 +48,18 @@ Liberty power. The history of earlier releases and layouts is in their run recor
 
 ## The late change
 
-The RTL was frozen at commit dfd78cd; one fix came after, in the walk-cache SRAM wrapper's clock
-gate (5b466cd, runs/ir-02.rst). The late change (a walk in its 2 MB phase restarts on a
-guest-physical range) is the patch `eco/late_change.patch`, which `make eco-rtl` applies to a copy of
-`rtl/`. `make eco-gds` synthesizes that copy and a probe copy of the frozen RTL, works out the patch at
-its rectification points against the base's final netlist (`flow/eco_rectify.py`) and applies it to the
-routed base layout (`flow/eco.tcl`): 478 gates (12 on spares) and 23 restart flops in the ECO strip
-under the splinter band, the flops on a clock buffer of their own, the long nets to the contexts
-planned as sized buffers before the repair, and nothing of the base moved or resized.
-`signoff/ptw-eco.toml` is its own sign-off configuration, whose frozen table keeps the base's
-placement, pins, pin order and outline.
+The RTL was frozen at commit dfd78cd. Two fixes came after: the walk-cache SRAM wrapper's clock gate
+(5b466cd, runs/ir-02.rst), and the walk scheduler's four picks, which take turns since f2013af so
+that no walk starves when more contexts wait than there are read slots. The late change (a walk in
+its 2 MB phase restarts on a guest-physical range) is the patch `eco/late_change.patch`, which `make
+eco-rtl` applies to a copy of `rtl/`. `make eco-gds` synthesizes that copy and a probe copy of the
+frozen RTL, works out the patch at its rectification points against the base's final netlist
+(`flow/eco_rectify.py`) and applies it to the routed base layout (`flow/eco.tcl`): 466 gates (11 on
+spares) and 23 restart flops. The gates that drive cells of the base stand beside those cells, and
+the rest of the patch stands in the ECO strip under the splinter band. The flops have a clock buffer
+of their own, the long nets to the contexts are planned as sized buffers before the repair, and
+nothing of the base is moved or resized. `signoff/ptw-eco.toml` is its own sign-off configuration,
+whose frozen table keeps the base's placement, pins, pin order and outline.
 
 ## Building
 
@@ -66,8 +70,10 @@ placement, pins, pin order and outline.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder: LEF, timing models at SS and FF, SPEF, SDC of modes func and shift, pin order, netlists, GDS and a manifest |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-Stages redo when their inputs' content changes. The landed commit builds release 1.3. Earlier
-releases are built from their own commits: `git checkout 3703f73` for release 1.2 (route-08 and
+Stages redo when their inputs' content changes. The landed commit builds route-09 and eco-10.
+Earlier releases are built from their own commits: `git checkout 83a3fe3` for release 1.3 (route-08
+and eco-09, with the ECO stage that put every patch gate in the strip), `git checkout 3703f73` for
+release 1.2 (route-08 and
 eco-08), `git checkout 3bf917d` for release 1.1 (route-06 and eco-04) and `git checkout 6007285` for
 release 1.0 (eco-02), then `make signoff` (or `make eco-gds` for the layouts alone).
 
@@ -82,7 +88,7 @@ It runs, side by side: the sign-off command's function checks (`lock`, `design`,
 and the placed netlists, the early sign-off run on the placed DEF and the floorplan check; a check
 that `tests/cases` is what the reference model writes; a warning-free build of every document; and
 the bench with its rule checks inside the block, the late change's cases and its bench on the patched
-RTL. Each check of the project's own is also seen to fail on a bad input. It ends with a
+RTL, and the read turns check on both. Each check of the project's own is also seen to fail on a bad input. It ends with a
 `passed, failed` line. The other targets are described where they are defined: `Makefile`,
 `eco/eco.mk`, `flow/views.mk` and `flow/ir.mk`.
 
@@ -111,41 +117,46 @@ RTL. Each check of the project's own is also seen to fail on a bad input. It end
 | `signoff/` | sign-off configurations of the base and the ECO, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures, drop and density maps |
 
-## Status at commit 83a3fe3
+## Status
 
 Closed: specification, interface and review table; Murphi models, the late change's included; RTL at
-full size; testbench with 12 runs and rule checks inside the block; coverage and mutants above their
-bars on both builds; the layouts of release 1.3, route-08 and eco-09, with setup and hold met in
-both modes, the IR drop at 1.37% and 1.30% of 3%, full scan, and every sign-off check passing in
-release-1.3 (`SIGNOFF PASS` for `ptw` and for `ptw-eco`, every own check passing); the hand-off
-views of both, compared by the sign-off, with `doc/integration.rst`. signoff/pending has no row. The
-commits after 83a3fe3 change only this README, `doc/integration.rst` and `runs/`, which no build or
-sign-off step reads.
+full size, with the walk scheduler taking turns; testbench with 12 runs, rule checks inside the
+block and the read turns check; coverage above its bar and mutants above their bars on both builds;
+the layouts route-09 and eco-10, with setup and hold met in both modes, the IR drop at 1.38% and 1.31%
+of 3%, full scan, `SIGNOFF PASS` for `ptw` in rec-base and `SIGNOFF PASS` for `ptw-eco` in rec-eco; the
+hand-off views of both, compared by the sign-off, with `doc/integration.rst`. signoff/pending has no
+row.
 
 Open:
-- The patch is not within the change's own cost: its 478 gates are 1.9 times the 249 that the change
-  costs in the walk contexts alone. The restart arm goes in at the registers' inputs, so gates that
-  the base holds only inside its own cells are built again in each context. Missed after three
-  attempts (runs/eco-03.rst, runs/eco-04.rst, runs/eco-05.rst).
-- eco-09 adds 928 cells outside the strip and channels (runs/eco-outside.txt): 665 buffers planned
-  beside the contexts' registers that drive the patch, and 263 repair buffers (eco-08: 696 repair
-  buffers). The registers that feed the patch stand in one column under it, and the patch's nets to
-  them are 25 to 90 um long.
-- eco-09's global-route overflow after the repair is 259 tracks, and 89 after two more router calls
-  (eco-08: 181 after one); it lies in that column.
-- eco-09's worst setup path (+38.0 ps at SS) runs from a context's register through 21 cells of the
-  base up to the patch in the strip and back (runs/eco-09.rst); the round trip costs 95 ps, and the
-  patch stays in the strip.
-- Only 12 of the 52 spares took gates: the inverter spares lie 45 um and more from the patch, and most
-  of the patch's AND, OR, AO and OA cells have no spare.
+- The fresh-clone release run (`make signoff SIGNOFF_FLAGS=--release`) of route-09 and eco-10 has
+  not been made, so the next release is not signed off. The two record runs are whole sign-offs, but
+  not at the release bars and not from a fresh clone.
+- `make scan-leaves` fails its balance rule on eco-10: the restart flops' run joins chain 2, which
+  grows to 1,587 flops, 37 more than chain 3, where the rule allows the 33 sinks of the largest leaf.
+  Every leaf of the tree buffer that the 23 flops take lies on chain 2 (runs/eco-10.rst). Every other
+  own check passes on both layouts.
+- The patch is not within the change's own cost: its 466 gates are 3.1 times the 149 that the change
+  costs in the walk contexts alone on the new RTL (`make eco-cost`; 249 on release 1.3's). The restart
+  arm goes in at the registers' inputs, so gates that the base holds only inside its own cells are
+  built again in each context. Missed after three attempts (runs/eco-03.rst, runs/eco-04.rst,
+  runs/eco-05.rst).
+- eco-10 adds 667 cells outside the strip and channels (runs/eco-outside.txt): 192 patch gates placed
+  beside the base cells they drive, 313 buffers planned on the long nets between the strip and the
+  contexts, and 162 repair buffers.
+- eco-10's worst setup path in the stage's own report (+7.1 ps at SS) runs from a context's state
+  through the finish pick into the restart arm of another context. The base needs three kept nets in
+  each context (finish request, kill term, keep-mask select) for the rectifier to find its points.
+- Only 11 of the 52 spares took gates.
 - No test pattern set was generated for either build; the chains are checked by the scan shift.
-- Mutant survivors: the fill `done` reset value and the counter snapshot start have no effect at the
-  ports, and `state == S_S2` in the guest-physical window is caught only by the rule checks, which the
-  sign-off's mutant count does not see (runs/mutants-02.rst).
-- route-08 has 2,843 hold buffers: 2,240 ahead of flop data (route-06: 1,398), 392 ahead of SRAM
-  inputs and 1,195 behind input ports (runs/route-07.rst, runs/route-08.rst). The last repair on
-  extracted wires adds 181 buffers for one endpoint, which was not looked into.
-- Scan links on route-08 are 47.2 mm long against route-06's 30.8 mm, and the worst slew at SS is
-  283.2 ps (route-06: 238.3; limit 320).
+- Mutant survivors: the fill `done` reset value (all), and in the control draw the counter snapshot
+  start, `state == S_S2` in the guest-physical window (caught only by the rule checks, which the
+  sign-off's mutant count does not see), `cfg_en` stuck at 1 in the miss buffer's start and the drop
+  arm of the fill's end. The last two are new to the sample, and no better test was written for them
+  (runs/route-09.rst).
+- The read turns run is not in the sign-off's bench, which has twelve runs already, nor in
+  `tb/runs.txt`, which is a locked copy; it runs through `make read-turns` and `make eco-read-turns`.
+- Scan links on route-09 are 47.6 mm long, and the worst slew at SS is 290.3 ps (limit 320). route-09's
+  hold buffers were not counted by kind.
 - The two SPEF views are the same, because the platform has one set of extraction rules. The final
   netlists are built by `make views` and `make eco-views`, not committed.
+

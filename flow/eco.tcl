@@ -99,9 +99,9 @@ foreach name [lsort -unique $emptied] {
 }
 
 # CLOCK OF THE NEW FLOPS
-# The new flops get a leaf of their own: one clock buffer, on the parent net of the leaves that
-# the patch gave them (the tree buffer whose leaves lie nearest the strip), at the centre of the
-# flops and driving only them. It stands at the level of those leaves, so its flops' clock arrives
+# The new flops get a leaf of their own: one clock buffer, on a tree buffer's net at the level of
+# the parents of the leaves (chosen below with the scan chains), at the centre of the flops and
+# driving only them. It stands at the level of those leaves, so its flops' clock arrives
 # as theirs does. In eco-08 the flops hung on the base's leaves, and the 8-sink leaf
 # clknet_leaf_141_core_clk, a BUFx4f, took 15 of them to 23 sinks and 56.8 ps of clock-pin slew at
 # TT (runs/eco-08.rst). The master is that of the leaves of 14 to 16 sinks under the same parent
@@ -127,8 +127,6 @@ foreach cell $eco_cells {
     }
     dict incr parent_count [[[$leaf_driver findITerm A] getNet] getName]
 }
-set parent_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $parent_count] 0]
-set parent_net [$block findNet $parent_name]
 set sum_x 0.0
 set sum_y 0.0
 foreach entry $flop_cells {
@@ -138,6 +136,161 @@ foreach entry $flop_cells {
 }
 set clock_x [expr {$sum_x / [llength $flop_cells]}]
 set clock_y [expr {$sum_y / [llength $flop_cells]}]
+
+# The scan input's source of a flop: the flop whose output reaches it through buffers, or nothing
+# for a port.
+proc scan_source {iterm} {
+    set seen 0
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $seen < 50} {
+        incr seen
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            return $inst
+        }
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The chains of the base: each flop's chain (by its first flop) and each chain's length.
+set successor {}
+set heads {}
+foreach inst [scan_flops] {
+    if {[[$inst findITerm SI] getNet] eq "NULL"} continue
+    set source [scan_source [$inst findITerm SI]]
+    if {$source eq ""} {
+        lappend heads $inst
+    } else {
+        dict set successor [$source getName] $inst
+    }
+}
+set chain_of {}
+set chain_length {}
+set core_heads {}
+foreach head $heads {
+    set count 0
+    set inst $head
+    while {$inst ne "" && $count <= [llength [scan_flops]]} {
+        dict set chain_of [$inst getName] [$head getName]
+        incr count
+        set inst [expr {[dict exists $successor [$inst getName]] ? [dict get $successor [$inst getName]] : ""}]
+    }
+    dict set chain_length [$head getName] $count
+    if {[clock_source [$head findITerm CLK]] eq "core_clk"} {
+        lappend core_heads [$head getName]
+    }
+}
+
+# The leaf and tree buffer of each core_clk flop on a chain, and the sinks of each leaf.
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc tree_depth {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return $depth
+        }
+        set driver [leaf_driver $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return -1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return -1
+}
+set leaf_sinks {}
+set parent_leaf_drivers {}
+set parent_chains {}
+foreach {name head} $chain_of {
+    if {$head ni $core_heads} continue
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    dict incr leaf_sinks [$leaf getName]
+    set driver [leaf_driver $leaf]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    set parent [[[$driver findITerm A] getNet] getName]
+    dict set parent_leaf_drivers $parent [$driver getName] 1
+    dict set parent_chains $parent $head 1
+}
+set largest_leaf [llength $flop_cells]
+foreach {name count} $leaf_sinks {
+    set largest_leaf [expr {max($largest_leaf, $count)}]
+}
+
+# A chain may take the new flops' run if the core_clk chains then still differ by no more than
+# the sinks of the largest leaf, the scan rule of doc/integration.rst.
+proc chain_takes_run {head} {
+    global chain_length core_heads flop_cells largest_leaf
+    set lengths {}
+    foreach other $core_heads {
+        set length [dict get $chain_length $other]
+        if {$other eq $head} {
+            incr length [llength $flop_cells]
+        }
+        lappend lengths $length
+    }
+    expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= $largest_leaf}
+}
+
+# The parent is the tree buffer whose leaves the patch gave most new flops, if its leaves have a
+# run on a chain that may take the new run; else the tree buffer at the same depth of the tree
+# whose leaf buffers stand nearest the new flops' centre and have such a run. On eco-10's first
+# build all 23 new flops took leaves of clknet_7_5__f_core_clk, whose leaves run only on chain 2,
+# which grew to 1,587 flops, 37 more than chain 3, over the 33 sinks of the largest leaf.
+set first_parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parent_count] 0]
+set first_depth [tree_depth [$block findNet $first_parent]]
+set parent_choice {}
+foreach {parent drivers} $parent_leaf_drivers {
+    if {[tree_depth [$block findNet $parent]] != $first_depth} continue
+    set takers {}
+    foreach head [dict keys [dict get $parent_chains $parent]] {
+        if {[chain_takes_run $head]} {
+            lappend takers $head
+        }
+    }
+    if {[llength $takers] == 0} continue
+    set nearest ""
+    foreach name [dict keys $drivers] {
+        lassign [[$block findInst $name] getLocation] x y
+        set distance [expr {abs([microns $x] - $clock_x) + abs([microns $y] - $clock_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set rank [expr {$parent eq $first_parent ? 0 : 1}]
+    lappend parent_choice [list $rank $nearest $parent $takers]
+}
+if {[llength $parent_choice] == 0} {
+    error "eco: no tree buffer at depth $first_depth has leaves on a chain that may take [llength $flop_cells] flops"
+}
+set parent_choice [lsort -integer -index 0 [lsort -real -index 1 $parent_choice]]
+lassign [lindex $parent_choice 0] rank nearest parent_name run_heads
+puts "ECO clock parent $parent_name (first choice $first_parent, depth $first_depth): leaf buffers\
+    [format %.1f $nearest] um from the new flops' centre, runs on the chains that start at [join $run_heads {, }]"
+set parent_net [$block findNet $parent_name]
 set clock_inst [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $eco_clock_name]
 set clock_net [odb::dbNet_create $block $eco_clock_net_name]
 $clock_net setSigType CLOCK
@@ -214,39 +367,8 @@ foreach flop $new_flops {
     }
 }
 
-# The sibling leaves and the first flop of each of their runs: a flop whose scan input comes
-# from a flop of another leaf, or from a port.
-proc scan_source {iterm} {
-    set seen 0
-    set net [$iterm getNet]
-    while {$net ne "NULL" && $seen < 50} {
-        incr seen
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[$inst findITerm SI] ne "NULL"} {
-            return $inst
-        }
-        set input ""
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isInputSignal]} {
-                set input $candidate
-            }
-        }
-        if {$input eq ""} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+# The sibling leaves and the first flop of each of their runs on the chosen chains: a flop whose
+# scan input comes from a flop of another leaf, or from a port.
 set sibling_leaves {}
 foreach iterm [$parent_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_inst} {
@@ -260,6 +382,7 @@ set run_starts {}
 foreach inst $chain_flops {
     set leaf [[$inst findITerm CLK] getNet]
     if {$leaf eq "NULL" || ![dict exists $sibling_leaves [$leaf getName]]} continue
+    if {![dict exists $chain_of [$inst getName]] || [dict get $chain_of [$inst getName]] ni $run_heads} continue
     set source [scan_source [$inst findITerm SI]]
     if {$source eq "" || [[$source findITerm CLK] getNet] ne $leaf} {
         lappend run_starts $inst

@@ -33,22 +33,22 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # PORT BUDGETS
 # IOTLB, west
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 450 [get_ports -filter {direction == input} iotlb_*]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} iotlb_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 500 [get_ports -filter {direction == output} iotlb_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} iotlb_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 450 [get_ports -filter {direction == input} iotlb_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} iotlb_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 500 [get_ports -filter {direction == output} iotlb_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} iotlb_*]
 
 # AXI read master, south
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 650 [get_ports -filter {direction == input} axi_*]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} axi_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 650 [get_ports -filter {direction == output} axi_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} axi_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 650 [get_ports -filter {direction == input} axi_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} axi_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 650 [get_ports -filter {direction == output} axi_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} axi_*]
 
 # Invalidation queue, north
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 550 [get_ports -filter {direction == input} inv_*]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} inv_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 550 [get_ports -filter {direction == output} inv_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} inv_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 550 [get_ports -filter {direction == input} inv_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == input} inv_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 550 [get_ports -filter {direction == output} inv_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports -filter {direction == output} inv_*]
 
 # Register port, north, on cfg_clk
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -max 4000 [get_ports -filter {direction == input} reg_*]
@@ -57,20 +57,20 @@ set_output_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_D
 set_output_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -min 0 [get_ports -filter {direction == output} reg_*]
 
 # Scan, north: chains 0 to 6 on core_clk, chain 7 on cfg_clk
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[7]}]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[7]}]
 set_output_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 500 [get_ports scan_en]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 500 [get_ports scan_en]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports scan_en]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -max 4000 -add_delay [get_ports scan_en]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -min 0 -add_delay [get_ports scan_en]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -max 500 [get_ports test_mode]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK}] -min 0 [get_ports test_mode]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -max 500 [get_ports test_mode]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK}] -min 0 [get_ports test_mode]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -max 4000 -add_delay [get_ports test_mode]
 set_input_delay -clock cfg_clk -reference_pin [get_pins {u_regs.cfg_send_req$_DFFE_PP_/CLK}] -min 0 -add_delay [get_ports test_mode]
 

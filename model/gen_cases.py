@@ -2033,8 +2033,120 @@ def build_read_turns():
     return case
 
 
+# PARKED MISSES AND EN = 0
+# Every context busy and misses parked behind them, then a commit of EN = 0 whose load falls among
+# the contexts' ends. The held reads are released at a range of offsets from the commit, so in some
+# rounds contexts free up while misses are still parked. Each of those misses must be answered
+# disabled and start no walk.
+
+PARKED_DISABLE_OFFSETS = [("commit", delay) for delay in range(0, 24, 3)] + \
+                         [("release", delay) for delay in range(0, 15, 3)]
+
+
+def build_parked_disable():
+    case = Case("parked_disable", 1616, 400)
+    case.set_limit = None
+    world = case.world
+    dt_base = new_dt_base(world)
+    contexts = walk_contexts()
+    domain = Domain(world, domain_numbers(world, 1)[0], dt_base)
+    pages = []
+    while len(pages) < len(PARKED_DISABLE_OFFSETS) * (contexts + 8):
+        region = domain.map_region(random_iova(case, 1), 1, 0)
+        pages += [(region, index) for index in world.rng.sample(range(512), 4 * (contexts + 8))]
+    for region, index in pages:
+        region.page(index)
+
+    case.start(dt_base)
+    case.command("KNOBS", 0, knobs(latency=(4, 4)))
+    for number, (first, delay) in enumerate(PARKED_DISABLE_OFFSETS):
+        chosen = pages[number * (contexts + 8):(number + 1) * (contexts + 8)]
+        keys = [case.key(domain, region.page(index), 1) for region, index in chosen]
+        version = len(case.versions) - 1
+        for key in keys[:16]:
+            case.command("HOLD", 0, case.walk_record(key, version).reads[-1].address)
+        case.push(keys[:contexts])
+        case.command("WAITHELD", 16)
+        case.command("DELAY", 60)
+        case.push(keys[contexts:])
+        case.command("DELAY", 40)
+
+        # EN = 0 is staged first, so that the commit alone sets the time of the load
+        case.regw(REG_CTRL, 0)
+        case.new_version(Config(dt_base, False))
+        if first == "commit":
+            case.regw(REG_COMMIT, 1)
+            case.command("DELAY", delay)
+            case.command("RELEASE")
+        else:
+            case.command("RELEASE")
+            case.command("DELAY", delay)
+            case.regw(REG_COMMIT, 1)
+        drain(case)
+
+        case.new_version(Config(dt_base, True))
+        case.configure(dt_base, True)
+    drain(case, counters=True)
+    case.finish()
+    return case
+
+
+# REPLAY AFTER A FILL
+# A walk in the context whose fill came last, with misses on its page parked behind it. The walk
+# stays live until its fill is written, so the parked misses replay after the write and hit, and
+# the round makes only the reads of that one walk. Each round's walk is in a domain of its own, which
+# keeps the walk caches out of the count.
+
+FILL_REPLAY_WAITERS = [(1,), (1, 3), (1, 3, 0), (3, 0, 1), (0,), (1, 1, 3)]
+
+
+def build_fill_replay():
+    case = Case("fill_replay", 1717, 200)
+    case.set_limit = None
+    world = case.world
+    dt_base = new_dt_base(world)
+    numbers = iter(domain_numbers(world, 1 + len(FILL_REPLAY_WAITERS)))
+    warm = Domain(world, next(numbers), dt_base)
+    warm_region = warm.map_region(random_iova(case, 1), 1, 0)
+    warm_pages = world.rng.sample(range(512), len(FILL_REPLAY_WAITERS))
+    rounds = []
+    for accesses in FILL_REPLAY_WAITERS:
+        domain = Domain(world, next(numbers), dt_base)
+        region = domain.map_region(random_iova(case), 0, 0)
+        region.page(0)
+        rounds.append((accesses, domain, region))
+    for index in warm_pages:
+        warm_region.page(index)
+
+    case.start(dt_base)
+    case.command("KNOBS", 0, QUIET)
+    for number, (accesses, domain, region) in enumerate(rounds):
+        # one walk alone, so that it and the next both run in the lowest context
+        case.push([case.key(warm, warm_region.page(warm_pages[number]), 1)])
+        drain(case, 16)
+
+        iova = region.page(0)
+        key = case.key(domain, iova, 1)
+        record = case.walk_record(key, len(case.versions) - 1)
+        domain_reads = sum(1 for read in record.reads if read.kind == "domain")
+        assert (domain_reads, len(record.reads) - domain_reads) == (1, 24)
+        case.command("READCOUNT", 0)
+        case.command("HOLD", 0, record.reads[-1].address)
+        case.push([key])
+        case.command("WAITHELD", 1)
+        case.push([case.key(domain, iova, access) for access in accesses])
+        case.command("DELAY", 20)
+        case.command("RELEASE")
+        drain(case, 16)
+        case.command("READCOUNT", 1, domain_reads | (len(record.reads) - domain_reads) << 16)
+    drain(case, counters=True)
+    case.finish()
+    return case
+
+
 BUILDERS = [build_workload, build_walks, build_stress, build_stress_b, build_inval, build_directed,
-            build_reset_core, build_reset_cfg, build_sweep, build_read_turns]
+            build_reset_core, build_reset_cfg, build_sweep, build_read_turns, build_parked_disable,
+            build_fill_replay]
 
 
 def main():

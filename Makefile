@@ -9,6 +9,7 @@ include tools/tools.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include tb/turns.mk
+include tb/mutants.mk
 include flow/ir.mk
 include eco/eco.mk
 include eco/model.mk
@@ -375,7 +376,7 @@ ci-function:
 
 # The bench with its rule checks, on the RTL and on the mutant that they must catch; then the
 # late change's cases and bench runs on the patched copy, each with the bad input it must reject;
-# then the read turns check on both.
+# then the read turns check on both, and the directed cases of the mutant survivors.
 bench-check:
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory bench-rules-bad
@@ -384,6 +385,7 @@ bench-check:
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-bench-bad
 	$(MAKE) --no-print-directory turns-check
+	$(MAKE) --no-print-directory mutants-check
 
 # CI
 # The function checks and the flow run side by side; each writes its own log.

@@ -228,6 +228,46 @@ All four run in CI. The run is listed in ``tb/eco_runs.txt``. ``tb/runs.txt`` is
 it and the sign-off's bench already has twelve runs, so the base RTL runs it through
 ``make read-turns`` only.
 
+Mutant survivors
+----------------
+
+Two control mutants of the sign-off's draw pass every run of ``tb/runs.txt``: ``cfg_en`` stuck at 1 in
+the start term of the miss buffer (survivor 100, ``rtl/ptw_miss.sv``) and the value of ``finished``
+inverted where the fill's drop arm takes it (survivor 110, ``rtl/ptw_fill.sv``). Each has a directed
+case of its own. ``tb/run_case.sh`` builds the bench from the sign-off's bench files, without the rule
+checks, and runs one case, so a mutant is killed only by what the ports show.
+
+``+test=parked_disable +seed=16`` starts a walk in each of the 23 contexts, holds the last reads of 16
+of them and offers eight more misses, which wait in the miss buffer. EN = 0 is staged in CTRL and
+then committed alone, so the commit sets the time of the load. The held reads are released from 0 to
+21 cycles after the commit and from 0 to 12 cycles before it, one offset in each of 13 rounds. In five
+rounds contexts free up while misses are still parked. Those misses must be answered disabled and start no walk. With the
+mutant they start a walk as well, and its answer finds no request outstanding. The EN = 0 rounds of
+``directed`` load EN before any held read returns, so their parked misses are all answered while
+every context is still busy and the mutant never acts there.
+
+``+test=fill_replay +seed=17`` runs six rounds. Each walks one page alone, then walks a page of a new
+domain with its last read held and one to three misses on that page parked behind it. Both walks run
+in context 0. The walk stays live until its fill is written, so the parked misses replay after the
+write and hit, and the round must make exactly the 1 domain read and 24 PTE reads of the held walk.
+With the mutant the fill reports done while it is idle, so a context whose fill follows its own
+previous fill leaves its fill state in the cycle after the hand-over. The misses then replay before
+the write, miss and walk the page again, and the round makes 2 domain reads and 25 PTE reads or more.
+
+=========================== ==========================================================================
+Target                      Run
+=========================== ==========================================================================
+``make parked-disable``     ``parked_disable`` on the RTL, which must pass
+``make parked-disable-bad`` the same on a copy of the RTL with survivor 100 planted, which must fail
+``make fill-replay``        ``fill_replay`` on the RTL, which must pass
+``make fill-replay-bad``    the same on a copy of the RTL with survivor 110 planted, which must fail
+=========================== ==========================================================================
+
+The bad targets plant their mutant with sed and fail unless it changed exactly one line.
+``make mutants-check`` runs all four in ``make bench-check`` and takes about 100 s, almost all of it in the
+three bench builds. Like read_turns, neither case is in ``tb/runs.txt`` or in the sign-off's bench, so
+the sign-off's mutant count still lists both survivors.
+
 Late change
 -----------
 
@@ -279,10 +319,14 @@ Not covered
   generated again when it changes.
 - With EN = 0 loaded while misses are parked, either answer is accepted for them, because the load
   edge cannot be seen at the ports. A parked miss that starts a walk after the load is still caught,
-  because it is also answered as disabled and its second answer finds no request outstanding.
-- A finished walk that stops counting as live a cycle or two before its fill is written only lets a
-  miss start a second walk of the page, which the lookup and fill collision rule also allows when the
-  lookup reads the set just before the write. The bench cannot tell the two apart.
+  because it is also answered as disabled and its second answer finds no request outstanding. The
+  offsets of ``parked_disable`` that reach it were found for the present pipeline and crossing, and a
+  change of either may move them out of the 13 rounds.
+- A finished walk that stops counting as live a cycle or two before its fill is written is seen only
+  through the misses parked on it, in ``fill_replay``. A new miss in that gap may start a second walk
+  of the page, which the lookup and fill collision rule also allows when the lookup reads the set just
+  before the write, so the bench cannot tell that case apart. ``fill_replay`` relies on both walks of a
+  round taking the lowest free context, which the interface leaves free.
 - The guest-physical window of a walk opens when its host walk starts, which is the walk-cache lookup.
   That lookup takes about two cycles, and no descriptor acceptance can be aimed at it from the ports.
 - A counter snapshot that is younger than the others is not seen, because the interface gives no

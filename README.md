@@ -151,8 +151,9 @@ Open:
 - Mutant survivors: the fill `done` reset value (all), and in the control draw the counter snapshot
   start, `state == S_S2` in the guest-physical window (caught only by the rule checks, which the
   sign-off's mutant count does not see), `cfg_en` stuck at 1 in the miss buffer's start and the drop
-  arm of the fill's end. The last two are new to the sample, and no better test was written for them
-  (runs/route-09.rst).
+  arm of the fill's end. The last two are new to the sample (runs/route-09.rst). The directed cases
+  `parked_disable` and `fill_replay` kill them at the ports (`make mutants-check`), but they are
+  outside the sign-off's bench, so its count still shows both.
 - The read turns run is not in the sign-off's bench, which has twelve runs already, nor in
   `tb/runs.txt`, which is a locked copy; it runs through `make read-turns` and `make eco-read-turns`.
 - Scan links on route-09 are 47.6 mm long, and the worst slew at SS is 290.3 ps (limit 320). route-09's

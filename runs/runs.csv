@@ -63,3 +63,7 @@ eco-10c,f2013af+edits,eco,-19.8,-103.5,9.2,39,0,9609.7
 eco-10d,f2013af+edits,eco,4.3,0.0,9.1,6,0,9595.0
 eco-10,75a5585,eco,7.1,0.0,9.1,1,0,9586.4
 rec-eco,75a5585+views,signoff,22.6,0.0,9.0,0,0,9586.4
+eco-11,d67575e,eco,3.6,0.0,9.1,7,0,9591.8
+eco-11a,d67575e+edits,eco,2.8,0.0,9.1,10,0,9591.1
+eco-11b,d67575e+edits,eco,8.1,0.0,9.1,1,0,9592.8
+rec-eco11,d67575e,signoff,19.9,0.0,9.0,0,0,9591.8

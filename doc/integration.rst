@@ -243,73 +243,73 @@ The late change build
 ---------------------
 
 The late change (a walk in its 2 MB phase restarts on a guest-physical range, *Interface of ptw*) is
-laid out as an ECO on the base. For release 1.4 it is eco-10, made on route-09. The patch has 466
+laid out as an ECO on the base. For release 1.4 it is eco-11, made on route-09. The patch has 466
 gates (11 of them on spares) and 23 restart flops. The 192 gates that drive cells of the base are
 placed beside those cells outside the fence, and the other gates, the restart flops and their own
 clock buffer stand in the ECO strip under the splinter band. The ECO stage also plans 330 buffers on
-the long nets between the base and the patch, adds 178 repair cells and removes the ties of the 11
+the long nets between the base and the patch, adds 240 repair cells and removes the ties of the 11
 spares. No other cell of the base is removed, moved or resized.
 ``make eco-handoff`` writes its views in the same form into ``build/handoff-eco/``. Its outline, pins,
 pin order, obstructions, supply straps and macros are the base's, and its ``ptw.lef`` and
 ``ptw_pins.txt`` are byte for byte the base's. Sign-off's frozen check holds every cell of the base in
 place but the 11 ties that ``signoff/ptw-eco-removed.toml`` lists. The figures below were measured
-on eco-10 (ECO DEF sha256 ``351de9ee...``, built at commit 75a5585) and its record run rec-eco.
+on eco-11 (ECO DEF sha256 ``4810777f...``, built at commit d67575e) and its record run rec-eco11.
 
 ============================ =========== ================================================================
 File                         Bytes       SHA-256
 ============================ =========== ================================================================
-``ptw.gds``                  158,711,610 b16a02894ce1803b
+``ptw.gds``                  158,681,168 583dc6a23eeaa693
 ``ptw.lef``                  150,390     8ae8bd64ceb1cb2f
-``ptw.v``                    9,083,920   ad785ba4b246fb03
-``ptw_FF.lib``               1,649,282   52967744a57c5489
-``ptw_FF.spef``              124,925,060 e7af518b0de26a3a
-``ptw_SS.lib``               1,615,609   d7c70e20381fe587
-``ptw_SS.spef``              124,925,060 e7af518b0de26a3a
-``ptw_clock_latency_FF.txt`` 319         9700de891f23ed3f
-``ptw_clock_latency_SS.txt`` 319         3d179aa31fc2b677
-``ptw_func.sdc``             7,734       2a91a492ff0c51ff
-``ptw_pg.v``                 11,139,670  72b2250cd7f5d3cd
+``ptw.v``                    9,088,197   b291e64f6712f899
+``ptw_FF.lib``               1,649,038   065ec79da4e842c2
+``ptw_FF.spef``              124,865,778 408e4757c7ba1150
+``ptw_SS.lib``               1,615,552   fe5a44d06c70617d
+``ptw_SS.spef``              124,865,778 408e4757c7ba1150
+``ptw_clock_latency_FF.txt`` 319         27d7c544ad2f6a85
+``ptw_clock_latency_SS.txt`` 319         e18a1e634da2cc38
+``ptw_func.sdc``             7,714       7cd0785c20d48d49
+``ptw_pg.v``                 11,145,807  916e84ac176103ea
 ``ptw_pins.txt``             56,100      f83a9f810af499b7
-``ptw_shift.sdc``            7,585       a2e8c90b9c317c62
+``ptw_shift.sdc``            7,725       4afcfc9bf671227a
 ============================ =========== ================================================================
 
 What differs for the die:
 
-- At SS ``core_clk`` reaches its 10,944 flops between 281.3 and 394.8 ps (mean 326.8), and at FF
-  between 159.8 and 219.2 ps (mean 185.9), within 1.2 ps of the base. The SRAMs and ``cfg_clk`` are
+- At SS ``core_clk`` reaches its 10,944 flops between 281.2 and 394.7 ps (mean 326.8), and at FF
+  between 159.8 and 219.1 ps (mean 185.9), within 1.2 ps of the base. The SRAMs and ``cfg_clk`` are
   as in the latency files.
 - The constraint views name other reference registers for ``core_clk``, which are
-  ``u_walk.g_ctx[1].iova[18]$_DFF_P_/CLK`` in func and ``u_miss.cnt_walk$_DFF_P_/CLK`` in shift. For
+  ``u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK`` in func and ``u_walk.g_ctx[9].killed$_DFF_P_/CLK`` in shift. For
   ``cfg_clk`` they name the base's. The budgets are the same.
-- The change has one clock cell of its own. ``clkbuf_eco_restart_core_clk`` (BUFx6f), driven by the
-  tree buffer ``clkbuf_7_5__f_core_clk`` beside its five leaf buffers, drives the 23 restart flops
-  alone on ``clknet_eco_restart_core_clk``. Its sinks see at most 29.3 ps of clock-pin slew at TT,
-  and the worst clock pin of eco-10 in sign-off sees 30.7 ps, on a flop of the base (limit 60). The
-  flops' clock arrives 265.6 to 267.2 ps after the port at TT, 378.9 to 380.4 at SS and 201.9 to
-  203.5 at FF, within -9.4 to +0.9 ps of their own contexts' flops (``make eco-clock``). No leaf of
-  the base takes a new sink.
-- The restart flops form one run on chain 2, positions 506 to 528 of 1,587, after
-  ``u_inv.act_dom[12]`` (the last flop of leaf 109) and before ``u_inv.head_dom[10]`` (the first of
-  leaf 108), both leaves under the same tree buffer as the new one. In shift order the run holds the
-  restart flops of contexts 4, 6, 2, 18, 10, 16, 14, 17, 22, 20, 21, 19, 9, 3, 8, 0, 12, 11, 1, 13,
+- The change has one clock cell of its own. ``clkbuf_eco_restart_core_clk`` (BUFx6f) is driven by
+  the tree buffer ``clkbuf_7_13__f_core_clk`` and drives the 23 restart flops alone on
+  ``clknet_eco_restart_core_clk``. Its sinks see at most 28.0 ps of clock-pin slew at TT, and the
+  worst clock pin of eco-11 in sign-off sees 30.7 ps, on a flop of the base (limit 60). The flops' clock arrives
+  292.4 to 293.6 ps after the port at TT, 411.9 to 413.0 at SS and 224.3 to 225.6 at FF, as on the
+  other leaves of that tree buffer. That is 19.8 to 28.4 ps after their own contexts' flops at TT,
+  23.6 to 35.1 ps at SS and 16.4 to 23.9 ps at FF (``make eco-clock``), and the ECO's timing
+  includes it. No leaf of the base takes a new sink.
+- The restart flops form one run on chain 1, positions 566 to 588 of 1,578, after
+  ``u_inv.act_dom[6]`` (the last flop of leaf 150) and before ``u_inv.head_dom[3]`` (the first of
+  leaf 149), both leaves under the same tree buffer as the new one. In shift order the run holds the
+  restart flops of contexts 20, 22, 17, 14, 16, 10, 18, 2, 6, 4, 0, 8, 3, 9, 19, 21, 11, 12, 1, 13,
   5, 15 and 7. A leaf of the change's own clock buffer must be one run, next to a run of a leaf under
-  the same tree buffer (``make scan-leaves``, rule ``eco_leaves``), and this one is. Chain 2 is
+  the same tree buffer (``make scan-leaves``, rule ``eco_leaves``), and this one is. Chain 1 is
   inverting with the 23 flops, the other chains are the base's, and the scan check shifts a pattern
-  through all eight chains (11,185 flops). Chain 2 is now 37 flops longer than the shortest
-  ``core_clk`` chain, more than the 33 sinks of the largest leaf, so the balance rule of
-  ``make scan-leaves`` fails on eco-10. The restart flops take their scan enable from the base's
-  scan enable tree, at most four of them on one of its leaf nets.
+  through all eight chains (11,185 flops). The ``core_clk`` chains hold 1,550 to 1,578 flops, 28
+  apart, within the 33 sinks of the largest leaf. The restart flops take their scan enable from the
+  base's scan enable tree, at most four of them on one of its leaf nets.
 
 Known misses
 ------------
 
-- The late change is a patch on this layout, so two builds exist. route-09 and eco-10 are the layouts
+- The late change is a patch on this layout, so two builds exist. route-09 and eco-11 are the layouts
   of release 1.4. Release 1.3's route-08 and eco-09 are built from commit 83a3fe3, and release 1.2's
   eco-08, release 1.1's eco-04 and release 1.0's eco-02 from their own commits, as the README says.
 - The SRAM timing views are typical only and derated by 10%, so every figure on a path through a macro
   is an estimate.
 - Both SPEF files are the same, because the platform has one set of extraction rules.
-- Hold at FF is met with 9.0 ps to spare in both builds (rec-base and rec-eco). Flat timing at a top
+- Hold at FF is met with 9.0 ps to spare in both builds (rec-base and rec-eco11). Flat timing at a top
   has read hold 4 to 6 ps worse than a block alone on this kit, so the die should time ``ptw`` flat or
   keep that margin.
 
@@ -317,8 +317,8 @@ What was not run
 ----------------
 
 - ``ptw.gds`` as handed off has had no DRC and no LVS against ``ptw_pg.v`` beyond sign-off's own, which
-  ran on the same layouts in the record runs rec-base and rec-eco. The release run of release 1.4 has
-  not been made.
+  ran on the same layouts in the record runs rec-base and rec-eco11 and in the release run of
+  release 1.4.
 - The timing models were not compared with flat timing of the block at a top, and there is no model of
   mode shift and none at TT.
 - The abstract was tried in R0 only, with five routed nets, and not at a die.

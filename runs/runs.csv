@@ -67,3 +67,5 @@ eco-11,d67575e,eco,3.6,0.0,9.1,7,0,9591.8
 eco-11a,d67575e+edits,eco,2.8,0.0,9.1,10,0,9591.1
 eco-11b,d67575e+edits,eco,8.1,0.0,9.1,1,0,9592.8
 rec-eco11,d67575e,signoff,19.9,0.0,9.0,0,0,9591.8
+release-1.4-ptw,d67575e,signoff,88.2,0.0,9.0,0,0,9493.0
+release-1.4-ptw-eco,d67575e,signoff,19.9,0.0,9.0,0,0,9591.8

@@ -12,18 +12,19 @@ build that is handed off; `doc/integration.rst` is the note for the die team.
 
 ## Targets and results
 
-The layouts of the next release are the base route-09 (runs/route-09.rst) and the late change
-eco-10 on route-09 (runs/eco-10.rst), after the walk scheduler was made to take turns. Their figures
-come from the whole-sign-off record runs rec-base and rec-eco, made on the layouts and views that
-the landed commit builds, unless the row names another run. The fresh-clone release run of
-these layouts has not been made (see Status).
+The layouts of release 1.4 are the base route-09 (runs/route-09.rst) and the late change eco-11 on
+route-09 (runs/eco-11.rst), after the walk scheduler was made to take turns. Their figures come from
+the whole-sign-off record runs rec-base and rec-eco11, made on the layouts and views that the landed
+commit builds, unless the row names another run. The fresh-clone release run of commit d67575e
+(`make signoff SIGNOFF_FLAGS=--release`) gave the same figures, with `SIGNOFF PASS` for both builds
+at the release bars and every own check passing (runs/release-1.4.rst).
 
-| Target | Limit | ptw (route-09) | ptw-eco (eco-10) | Check |
+| Target | Limit | ptw (route-09) | ptw-eco (eco-11) | Check |
 |---|---|---|---|---|
 | Lookup rate | 800 M/s | 800.0 M/s | 800.0 M/s | sign-off `bench` |
 | Hit latency without contention | 5 cycles | 5 cycles | 5 cycles | sign-off `bench` |
 | Cell count | about 50,000 (ceiling 100,000) | 50,456 synthesized | 51,879 synthesized | sign-off `size` |
-| Setup, func, SS, extracted | no negative slack | +88.2 ps | +22.6 ps | sign-off `slack` |
+| Setup, func, SS, extracted | no negative slack | +88.2 ps | +19.9 ps | sign-off `slack` |
 | Hold, func, FF, extracted | no negative slack | +9.0 ps | +9.0 ps | sign-off `slack` |
 | Setup and hold in mode shift | no negative slack | +5,079.5 ps at SS, +9.0 ps at FF | +5,079.5 ps at SS, +9.0 ps at FF | sign-off `slack` |
 | Clock-pin slew at TT | 60 ps | 30.7 ps | 30.7 ps | sign-off `clocks` |
@@ -32,7 +33,7 @@ these layouts has not been made (see Status).
 | Static IR drop | 3% per rail | VDD 1.38%, VSS 1.31% | VDD 1.38%, VSS 1.31% | sign-off `ir` |
 | Power on the workload | none | 82.581 mW | 82.644 mW | sign-off `power` |
 | SLVT share | at most 35% of cells | 1.0% | 1.6% | `make vt-check`, `make eco-checks` |
-| Utilization | 52% | 52.2% at freeze, 52.85% final | 53.06% | `make outline-check`, `make eco-checks` |
+| Utilization | 52% | 52.2% at freeze, 52.85% final | 53.07% | `make outline-check`, `make eco-checks` |
 | Outline | about 3:2, wider than tall, frozen | die 264.87 x 177.12 um | the same, frozen | sign-off `goals`, `frozen` |
 | DRC, LVS, crossings, equivalence | clean | pass | pass | sign-off |
 | Router markers, overflow | none | 0 and 0 | 0 and 0 | sign-off `routing` |
@@ -70,7 +71,10 @@ whose frozen table keeps the base's placement, pins, pin order and outline.
 | `make handoff`, `make eco-handoff` | each build's hand-off folder: LEF, timing models at SS and FF, SPEF, SDC of modes func and shift, pin order, netlists, GDS and a manifest |
 | `make signoff` | both builds, their views, both whole sign-offs and every own check |
 
-Stages redo when their inputs' content changes. The landed commit builds route-09 and eco-10.
+Stages redo when their inputs' content changes. The landed commit builds route-09 and eco-11, the
+layouts of release 1.4 (commit d67575e; the later commits change no input of the layouts). eco-10,
+with the ECO stage that hung the restart flops' clock on the tree buffer of most of them, is built
+from commit 75a5585.
 Earlier releases are built from their own commits: `git checkout 83a3fe3` for release 1.3 (route-08
 and eco-09, with the ECO stage that put every patch gate in the strip), `git checkout 3703f73` for
 release 1.2 (route-08 and
@@ -88,9 +92,10 @@ It runs, side by side: the sign-off command's function checks (`lock`, `design`,
 and the placed netlists, the early sign-off run on the placed DEF and the floorplan check; a check
 that `tests/cases` is what the reference model writes; a warning-free build of every document; and
 the bench with its rule checks inside the block, the late change's cases and its bench on the patched
-RTL, and the read turns check on both. Each check of the project's own is also seen to fail on a bad input. It ends with a
-`passed, failed` line. The other targets are described where they are defined: `Makefile`,
-`eco/eco.mk`, `flow/views.mk` and `flow/ir.mk`.
+RTL, the read turns check on both, and the directed cases of two mutant survivors on the RTL and
+on copies with each mutant planted. Each check of the project's own is also seen to fail on a bad
+input. It ends with a `passed, failed` line. The other targets are described where they are defined: `Makefile`,
+`eco/eco.mk`, `tb/turns.mk`, `tb/mutants.mk`, `flow/views.mk` and `flow/ir.mk`.
 
 ## What it needs
 
@@ -121,31 +126,29 @@ RTL, and the read turns check on both. Each check of the project's own is also s
 
 Closed: specification, interface and review table; Murphi models, the late change's included; RTL at
 full size, with the walk scheduler taking turns; testbench with 12 runs, rule checks inside the
-block and the read turns check; coverage above its bar and mutants above their bars on both builds;
-the layouts route-09 and eco-10, with setup and hold met in both modes, the IR drop at 1.38% and 1.31%
-of 3%, full scan, `SIGNOFF PASS` for `ptw` in rec-base and `SIGNOFF PASS` for `ptw-eco` in rec-eco; the
-hand-off views of both, compared by the sign-off, with `doc/integration.rst`. signoff/pending has no
-row.
+block, the read turns check and the directed cases of two mutant survivors; coverage above its bar
+and mutants above their bars on both builds; the layouts route-09 and eco-11, with setup and hold met
+in both modes, the IR drop at 1.38% and 1.31% of 3%, full scan, every own check passing on both,
+`SIGNOFF PASS` for `ptw` and `ptw-eco` at the release bars in the fresh-clone release run of release
+1.4 (runs/release-1.4.rst); the hand-off views of both, compared by the sign-off, with
+`doc/integration.rst`. signoff/pending has no row.
 
 Open:
-- The fresh-clone release run (`make signoff SIGNOFF_FLAGS=--release`) of route-09 and eco-10 has
-  not been made, so the next release is not signed off. The two record runs are whole sign-offs, but
-  not at the release bars and not from a fresh clone.
-- `make scan-leaves` fails its balance rule on eco-10: the restart flops' run joins chain 2, which
-  grows to 1,587 flops, 37 more than chain 3, where the rule allows the 33 sinks of the largest leaf.
-  Every leaf of the tree buffer that the 23 flops take lies on chain 2 (runs/eco-10.rst). Every other
-  own check passes on both layouts.
 - The patch is not within the change's own cost: its 466 gates are 3.1 times the 149 that the change
   costs in the walk contexts alone on the new RTL (`make eco-cost`; 249 on release 1.3's). The restart
   arm goes in at the registers' inputs, so gates that the base holds only inside its own cells are
   built again in each context. Missed after three attempts (runs/eco-03.rst, runs/eco-04.rst,
   runs/eco-05.rst).
-- eco-10 adds 667 cells outside the strip and channels (runs/eco-outside.txt): 192 patch gates placed
-  beside the base cells they drive, 313 buffers planned on the long nets between the strip and the
-  contexts, and 162 repair buffers.
-- eco-10's worst setup path in the stage's own report (+7.1 ps at SS) runs from a context's state
-  through the finish pick into the restart arm of another context. The base needs three kept nets in
-  each context (finish request, kill term, keep-mask select) for the rectifier to find its points.
+- The restart flops' clock arrives 19.8 to 28.4 ps after their own contexts' flops at TT (23.6 to 35.1
+  ps at SS), because the tree buffer they hang on, the nearest whose leaves run on a chain that can
+  take their run, has a later branch. The stage added 19 hold buffers for it (eco-10: 1) and ended at
+  +3.6 ps (eco-10: +7.1 ps). Choosing the tree buffer by arrival as well as by chain was not tried
+  (runs/eco-11.rst).
+- eco-11 adds 716 cells outside the strip and channels (runs/eco-outside.txt): 192 patch gates placed
+  beside the base cells they drive, 310 buffers planned on the long nets between the strip and the
+  contexts, and 214 repair buffers.
+- The base needs three kept nets in each context (finish request, kill term, keep-mask select) for
+  the rectifier to find its points.
 - Only 11 of the 52 spares took gates.
 - No test pattern set was generated for either build; the chains are checked by the scan shift.
 - Mutant survivors: the fill `done` reset value (all), and in the control draw the counter snapshot

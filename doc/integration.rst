@@ -279,14 +279,14 @@ What differs for the die:
   between 159.8 and 219.1 ps (mean 185.9), within 1.2 ps of the base. The SRAMs and ``cfg_clk`` are
   as in the latency files.
 - The constraint views name other reference registers for ``core_clk``, which are
-  ``u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK`` in func and ``u_walk.g_ctx[9].killed$_DFF_P_/CLK`` in shift. For
-  ``cfg_clk`` they name the base's. The budgets are the same.
+  ``u_walk.g_ctx[16].dom[4]$_DFF_P_/CLK`` in func and ``u_walk.g_ctx[9].killed$_DFF_P_/CLK`` in
+  shift. For ``cfg_clk`` they name the base's. The budgets are the same.
 - The change has one clock cell of its own. ``clkbuf_eco_restart_core_clk`` (BUFx6f) is driven by
   the tree buffer ``clkbuf_7_13__f_core_clk`` and drives the 23 restart flops alone on
   ``clknet_eco_restart_core_clk``. Its sinks see at most 28.0 ps of clock-pin slew at TT, and the
-  worst clock pin of eco-11 in sign-off sees 30.7 ps, on a flop of the base (limit 60). The flops' clock arrives
-  292.4 to 293.6 ps after the port at TT, 411.9 to 413.0 at SS and 224.3 to 225.6 at FF, as on the
-  other leaves of that tree buffer. That is 19.8 to 28.4 ps after their own contexts' flops at TT,
+  worst clock pin of eco-11 in sign-off sees 30.7 ps, on a flop of the base (limit 60). The flops'
+  clock arrives 292.4 to 293.6 ps after the port at TT, 411.9 to 413.0 at SS and 224.3 to 225.6 at
+  FF, as on the other leaves of that tree buffer. That is 19.8 to 28.4 ps after their own contexts' flops at TT,
   23.6 to 35.1 ps at SS and 16.4 to 23.9 ps at FF (``make eco-clock``), and the ECO's timing
   includes it. No leaf of the base takes a new sink.
 - The restart flops form one run on chain 1, positions 566 to 588 of 1,578, after
